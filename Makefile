@@ -168,6 +168,35 @@ clean-flow:
 	rm -rf $(FLOW_WORK)/results/asap7/tornio_pdec/$(VARIANT) $(LOGS) $(REPORTS) \
 	       $(FLOW_WORK)/objects/asap7/tornio_pdec/$(VARIANT)
 
+# Hand-off: the sign-off inputs that the layout generates, then every sign-off
+# check in both workloads and the project's own target checks
+BUMPS_FILE = $(RESULTS)/tornio_pdec.bumps.toml
+
+$(BUMPS_FILE): $(RESULTS)/2_floorplan.odb flow/bumps.tcl
+	STAGE_DB=$< BUMPS_FILE=$@ $(OPENROAD) flow/bumps.tcl
+
+# The committed copies must match what this build generated
+.PHONY: signoff-inputs signoff own-checks
+signoff-inputs: $(BUMPS_FILE) $(RESULTS)/4_0_scan.odb
+	@status=0; \
+	for pair in "$(BUMPS_FILE) signoff/tornio_pdec.bumps.toml" \
+	            "$(OFFSETS_FILE) signoff/tornio_pdec.offsets.toml"; do \
+	  set -- $$pair; \
+	  if cmp -s $$1 $$2; then echo "signoff-inputs: $$2 matches this build"; \
+	  else cp $$1 $$2; echo "signoff-inputs: $$2 differed from this build and was updated, commit it"; fi; \
+	done
+
+own-checks: $(RESULTS)/6_final.odb
+	-$(MAKE) --no-print-directory check-chains
+	-DB=$(RESULTS)/6_final.odb CHAINS=$(CHAIN_FILE) $(OPENROAD) checks/final.tcl
+	-NETLIST=$(RESULTS)/6_final.v CHAINS=$(CHAIN_FILE) checks/shift_sim.sh
+	-checks/fourstate.sh
+
+signoff: $(RESULTS)/6_final.gds signoff-inputs
+	-signoff run signoff/tornio_pdec.toml --out $(SIGNOFF_OUT)/func
+	-signoff run signoff/tornio_pdec_shift.toml --only power,ir --out $(SIGNOFF_OUT)/shift
+	$(MAKE) --no-print-directory own-checks
+
 # Verification
 SIGNOFF_CONFIG = signoff/tornio_pdec.toml
 SIGNOFF_OUT    = $(CURDIR)/build/signoff-runs

@@ -38,12 +38,14 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # Core reset
 # rst_n is asynchronous to clk and passes a two-flop synchronizer in func,
 # or drives the core directly in test mode, so it gets a bound, not a budget.
-set core_outside [at_mean_arrival clk]
-set_input_delay {*}$core_outside 0 [get_ports rst_n]
+# The bound counts from the clock's source edge, not from a register's
+# arrival, because it covers the whole reset tree in capture.
+set_input_delay 0 -clock clk [get_ports rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # LLR input
+set core_outside [at_mean_arrival clk]
 set llr_inputs [get_ports {llr_valid llr_data[*] llr_first llr_last llr_profile[*]}]
 set_input_delay {*}$core_outside -max 400 $llr_inputs
 set_input_delay {*}$core_outside -min 0 $llr_inputs

@@ -54,8 +54,10 @@ set_false_path -to $functional_outputs
 # With scan_en high every scan flop takes SI and every register clock gate is
 # held open by SE, so the functional D and ENA pins are not sampled while
 # shifting. The kit's checks at these pins carry no condition on SE, so they
-# are cut here; every SE pin is driven from scan_en, which the chain check
-# proves on the final netlist.
+# are cut here. Every scan flop and register clock gate has its SE pin on
+# scan_en, which the final check proves on the final netlist. The macro
+# clock gates have SE tied low and an enable that scan_en forces low, so
+# their ENA pins are constant here.
 set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
 set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 set_false_path -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]

@@ -1,28 +1,46 @@
-# Scan stitching, clock trees and routing
-# Included by the top-level Makefile, which sets RESULTS, REPORTS, OPENROAD and PNR_DONT_USE.
+# Scan stitching, clock trees, routing, ECO and GDS
+# Included by the top-level Makefile, which sets RESULTS, REPORTS, OPENROAD, ORFS and PNR_DONT_USE.
 
 BACKEND_IN  ?= $(RESULTS)/3_place.odb
 BACKEND_OUT ?= $(RESULTS)
 BACKEND_REPORTS ?= $(REPORTS)
-CHAIN_FILE  ?= $(BACKEND_OUT)/tornio_pdec.chains
-BACKEND_ENV  = DONT_USE_CELLS="$(PNR_DONT_USE)" SCRATCH=$(BACKEND_OUT)
+CHAIN_FILE   ?= $(BACKEND_OUT)/tornio_pdec.chains
+OFFSETS_FILE ?= $(BACKEND_OUT)/tornio_pdec.offsets.toml
+BACKEND_ENV   = DONT_USE_CELLS="$(PNR_DONT_USE)" SCRATCH=$(BACKEND_OUT) THREADS=$(THREADS)
 
-.PHONY: stitch cts route clock-reports
+# The flow's own stages after detailed routing. Its final report skips the
+# IR analysis, which sign-off runs from the bumps, and the fakeregfiles
+# have no GDS of their own.
+FINISH_ARGS = DONT_USE_CELLS="$(PNR_DONT_USE)" GDS_ALLOW_EMPTY="fake.*" \
+              PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= SKIP_REPORT_METRICS=1
+
+.PHONY: stitch cts route detail-route eco final gds clock-reports
 
 stitch: $(BACKEND_OUT)/3_stitch.odb
 cts: $(BACKEND_OUT)/4_cts.odb clock-reports
-route: $(BACKEND_OUT)/5_global_route.odb
+route: $(BACKEND_OUT)/5_1_grt.odb
+detail-route: $(BACKEND_OUT)/5_2_route.odb
+eco: $(BACKEND_OUT)/5_3_fillcell.odb
+final: $(BACKEND_OUT)/6_final.odb
+gds: $(BACKEND_OUT)/6_final.gds
 
-# Scan chains, with the chain definition beside the database
+# Scan chains, with the chain definition and the offset registers beside the database
 $(BACKEND_OUT)/3_stitch.odb: $(BACKEND_IN) flow/stitch.tcl flow/scan_groups.tcl flow/setup.tcl
 	@mkdir -p $(BACKEND_OUT)
-	STAGE_DB=$< OUTPUT_DB=$@ CHAIN_FILE=$(CHAIN_FILE) $(OPENROAD) flow/stitch.tcl
+	STAGE_DB=$< OUTPUT_DB=$@ CHAIN_FILE=$(CHAIN_FILE) OFFSETS_FILE=$(OFFSETS_FILE) \
+	  $(OPENROAD) flow/stitch.tcl
 
-# Clock trees, then the macro clock lead and repair in func, then hold repair in shift
+# Clock trees, chains along the tree, the macro clock lead and repair in
+# func, then hold repair in shift
 $(BACKEND_OUT)/4_0_tree.odb: $(BACKEND_OUT)/3_stitch.odb flow/cts.tcl flow/corners.tcl $(SDC_FILES)
 	STAGE_DB=$< OUTPUT_DB=$@ $(BACKEND_ENV) $(OPENROAD) flow/cts.tcl
 
-$(BACKEND_OUT)/4_1_cts.odb: $(BACKEND_OUT)/4_0_tree.odb flow/cts_repair.tcl $(SDC_FILES)
+# Stitch again along the clock leaves, with new chain and offset files
+$(BACKEND_OUT)/4_0_scan.odb: $(BACKEND_OUT)/4_0_tree.odb flow/stitch.tcl flow/scan_groups.tcl
+	STAGE_DB=$< OUTPUT_DB=$@ CHAIN_FILE=$(CHAIN_FILE) OFFSETS_FILE=$(OFFSETS_FILE) LEAF_ORDER=1 \
+	  $(OPENROAD) flow/stitch.tcl
+
+$(BACKEND_OUT)/4_1_cts.odb: $(BACKEND_OUT)/4_0_scan.odb flow/cts_repair.tcl $(SDC_FILES)
 	STAGE_DB=$< OUTPUT_DB=$@ $(BACKEND_ENV) $(OPENROAD) flow/cts_repair.tcl
 
 $(BACKEND_OUT)/4_cts.odb: $(BACKEND_OUT)/4_1_cts.odb flow/shift_hold.tcl $(SDC_FILES)
@@ -42,11 +60,29 @@ $(BACKEND_REPORTS)/clock_%.rpt: $(BACKEND_OUT)/4_cts.odb flow/clock_report.tcl f
 	echo "clock report: $$mode at $$corner"; \
 	STAGE_DB=$< MODE=$$mode CORNER=$$corner MODE_SDC=$$sdc REPORT=$@ $(OPENROAD) flow/clock_report.tcl
 
-# Global routing
-$(BACKEND_OUT)/5_global_route.odb: $(BACKEND_OUT)/4_cts.odb flow/route.tcl
-	STAGE_DB=$< OUTPUT_DB=$@ $(BACKEND_ENV) $(OPENROAD) flow/route.tcl
+# Global routing with repair and antenna diodes. The SDC beside it is the
+# flow's pointer to the functional constraints, for the flow's later stages.
+$(BACKEND_OUT)/5_1_grt.odb: $(BACKEND_OUT)/4_cts.odb flow/route.tcl $(FLOW_SDC)
+	STAGE_DB=$< OUTPUT_DB=$@ $(BACKEND_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/route.tcl
+	cp $(FLOW_SDC) $(BACKEND_OUT)/5_1_grt.sdc
+
+# Detailed routing, by the flow's own stage
+$(BACKEND_OUT)/5_2_route.odb: $(BACKEND_OUT)/5_1_grt.odb
+	$(ORFS) $(FINISH_ARGS) do-5_2_route
+
+# Timing ECO on the extracted routing, then fill
+$(BACKEND_OUT)/5_3_fillcell.odb: $(BACKEND_OUT)/5_2_route.odb flow/eco.tcl $(SDC_FILES)
+	STAGE_DB=$< OUTPUT_DB=$@ SHIFT_FLOW_SDC=$(BACKEND_OUT)/shift_flow.sdc $(BACKEND_ENV) \
+	  $(OPENROAD) flow/eco.tcl
+
+# Metal fill, the final database, netlist, DEF and SPEF, then the GDS
+$(BACKEND_OUT)/6_final.odb: $(BACKEND_OUT)/5_3_fillcell.odb
+	$(ORFS) $(FINISH_ARGS) do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(BACKEND_OUT)/6_final.gds: $(BACKEND_OUT)/6_final.odb
+	$(ORFS) $(FINISH_ARGS) do-gds
 
 # Trace the chains in the database against the chain file
 .PHONY: check-chains
-check-chains: $(BACKEND_OUT)/4_cts.odb flow/check_chains.tcl
+check-chains: $(BACKEND_OUT)/6_final.odb flow/check_chains.tcl
 	STAGE_DB=$< CHAIN_FILE=$(CHAIN_FILE) $(OPENROAD) flow/check_chains.tcl

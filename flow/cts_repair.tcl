@@ -8,7 +8,7 @@ set project [file dirname [file dirname [file normalize [info script]]]]
 set func_sdc $project/constraints/tornio_pdec_func.sdc
 set macro_lead 50.0
 set hold_margin 20
-set reach_um 50
+set reach_um 150
 
 read_db $::env(STAGE_DB)
 set block [tornio::block]
@@ -94,47 +94,65 @@ foreach net [$block getNets] {
 }
 puts "[llength $tree_nets] clock tree nets"
 
-# Hang each macro clock gate on the tree net of its own group, near it,
-# whose arrival gives the lead. The tree builder delays the leaves of these
-# gates to match the gated subtrees, so the leaf the gate got is often late.
+# Hang each macro clock gate on the tree net near it whose arrival gives
+# the lead. The tree builder delays the leaves of these gates to match the
+# gated subtrees, so the leaf the gate got is often late. Any group's tree
+# serves, because all four carry clk in func and capture, and the macro
+# clock gates stay closed in shift.
 set reach [tornio::dbu $reach_um]
 foreach gate $gates {
   set clock_iterm [$gate findITerm CLK]
   set leaf($gate) [$clock_iterm getNet]
-  set leaf_error($gate) [expr {abs([gate_lead $gate $flop_mean] - $macro_lead)}]
-  set gate_delay [expr {[pin_arrival [get_pins [$gate getName]/GCLK]] - [pin_arrival [get_pins [$gate getName]/CLK]]}]
-  set target [expr {$flop_mean - $macro_lead - $gate_delay}]
-  set group [tornio::clock_group $leaf($gate)]
-  lassign [$gate getLocation] gate_x gate_y
-  set best $leaf($gate)
-  set best_error 1e9
-  foreach entry $tree_nets {
-    lassign $entry net net_group x y arrival
-    if {$net_group != $group || abs($x - $gate_x) + abs($y - $gate_y) > $reach} {
-      continue
-    }
-    set error [expr {abs($arrival - $target)}]
-    if {$error < $best_error} {
-      set best $net
-      set best_error $error
-    }
-  }
-  $clock_iterm disconnect
-  $clock_iterm connect $best
+  set best($gate) $leaf($gate)
+  set best_error($gate) [expr {abs([gate_lead $gate $flop_mean] - $macro_lead)}]
+  set gate_delay($gate) [expr {[pin_arrival [get_pins [$gate getName]/GCLK]] - [pin_arrival [get_pins [$gate getName]/CLK]]}]
+  set correction($gate) 0.0
 }
-estimate_parasitics -placement
 
-# Put back on its leaf any gate that came out worse than there
-set reverted 0
-foreach gate $gates {
-  if {abs([gate_lead $gate $flop_mean] - $macro_lead) > $leaf_error($gate)} {
+# The wire to a distant net and the load it adds move the arrival, so the
+# choice is measured and the target corrected over a few rounds
+for {set round 1} {$round <= 4} {incr round} {
+  foreach gate $gates {
+    set target [expr {$flop_mean - $macro_lead - $gate_delay($gate) + $correction($gate)}]
+    lassign [$gate getLocation] gate_x gate_y
+    set choice $leaf($gate)
+    set choice_error 1e9
+    foreach entry $tree_nets {
+      lassign $entry net net_group x y arrival
+      if {$net_group < 0 || [tornio::ring_clock $net] || abs($x - $gate_x) + abs($y - $gate_y) > $reach} {
+        continue
+      }
+      set error [expr {abs($arrival - $target)}]
+      if {$error < $choice_error} {
+        set choice $net
+        set choice_error $error
+      }
+    }
     set clock_iterm [$gate findITerm CLK]
     $clock_iterm disconnect
-    $clock_iterm connect $leaf($gate)
-    incr reverted
+    $clock_iterm connect $choice
   }
+  estimate_parasitics -placement
+  set worst 0.0
+  foreach gate $gates {
+    set lead [gate_lead $gate $flop_mean]
+    set error [expr {abs($lead - $macro_lead)}]
+    if {$error < $best_error($gate)} {
+      set best($gate) [[$gate findITerm CLK] getNet]
+      set best_error($gate) $error
+    }
+    set correction($gate) [expr {$correction($gate) + $lead - $macro_lead}]
+    set worst [expr {max($worst, $error)}]
+  }
+  puts [format "Macro clock lead, round %d: largest error %.1f ps" $round $worst]
 }
-puts "Put $reverted macro clock gates back on their leaf nets"
+
+# Keep the best net found for each gate, its own leaf included
+foreach gate $gates {
+  set clock_iterm [$gate findITerm CLK]
+  $clock_iterm disconnect
+  $clock_iterm connect $best($gate)
+}
 estimate_parasitics -placement
 foreach gate $gates {
   puts [format "Macro clock gate %s on %s: lead %.1f ps" [$gate getName] \

@@ -22,11 +22,14 @@ proc tornio::driver_of {net} {
 # clock gates. The ring mux belongs to group 0.
 proc tornio::clock_group {net} {
   variable group_cache
+  variable ring_cache
   set visited {}
   set result -1
+  set ring 0
   while {$net ne "NULL" && [llength $visited] < 200} {
     if {[info exists group_cache($net)]} {
       set result $group_cache($net)
+      set ring $ring_cache($net)
       break
     }
     lappend visited $net
@@ -42,6 +45,7 @@ proc tornio::clock_group {net} {
     }
     if {$name eq "u_clock_ctrl.u_ring_mux.u_mux"} {
       set result 0
+      set ring 1
       break
     }
     if {[$master findMTerm GCLK] ne "NULL" && [[$driver getMTerm] getName] eq "GCLK"} {
@@ -54,6 +58,14 @@ proc tornio::clock_group {net} {
   }
   foreach seen $visited {
     set group_cache($seen) $result
+    set ring_cache($seen) $ring
   }
   return $result
+}
+
+# True for a net of the ring clock tree, which is part of group 0 in shift
+proc tornio::ring_clock {net} {
+  variable ring_cache
+  tornio::clock_group $net
+  return [expr {[info exists ring_cache($net)] && $ring_cache($net)}]
 }

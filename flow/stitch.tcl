@@ -12,6 +12,7 @@ set block [tornio::block]
 # Sort the scan flops into their clock groups
 puts "Tracing the scan flop clocks"
 array set members {0 {} 1 {} 2 {} 3 {}}
+set ring_members {}
 set stray {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
@@ -23,23 +24,25 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [$inst getLocation] x y
-  lappend members($group) [list $inst $x $y]
+  if {[tornio::ring_clock [[$inst findITerm CLK] getNet]]} {
+    lappend ring_members [list $inst $x $y]
+  } else {
+    lappend members($group) [list $inst $x $y]
+  }
 }
 if {[llength $stray] > 0} {
   error "[llength $stray] scan flops on no group clock, first [lindex $stray 0]"
 }
-puts "Flops by group: [llength $members(0)] [llength $members(1)] [llength $members(2)] [llength $members(3)]"
+puts "Flops by group: [llength $members(0)] [llength $members(1)] [llength $members(2)] [llength $members(3)], ring [llength $ring_members] in group 0"
 
 # Order each group in a serpentine of horizontal bands. The band height
 # of sqrt(3 A / n) keeps the expected wire per flop near its minimum.
 lassign [tornio::core_box] core_x0 core_y0 core_x1 core_y1
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set row_height 0.27
-set chains {}
-for {set group 0} {$group < 4} {incr group} {
-  set flops $members($group)
-  set count [llength $flops]
-  set band [expr {max(1, round(sqrt(3.0 * $core_area / $count) / $row_height)) * $row_height}]
+
+proc serpentine {flops core_area core_y0 row_height} {
+  set band [expr {max(1, round(sqrt(3.0 * $core_area / [llength $flops]) / $row_height)) * $row_height}]
   set band_dbu [tornio::dbu $band]
   set keyed {}
   foreach flop $flops {
@@ -48,8 +51,76 @@ for {set group 0} {$group < 4} {incr group} {
     set along [expr {$row % 2 ? -$x : $x}]
     lappend keyed [list $row $along $inst]
   }
-  set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
-  puts [format "Group %d: %d flops, bands of %.2f um" $group $count $band]
+  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+}
+
+# Once the clock trees exist, order the leaf nets along the serpentine by
+# their centres, and the flops of each leaf along it too. Neighbours on one
+# leaf share the whole clock path, so their chain hop needs no hold buffer.
+proc leaf_serpentine {flops core_area core_y0 row_height} {
+  set leaves {}
+  foreach flop $flops {
+    lassign $flop inst x y
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getId] $flop
+  }
+  set band [expr {max(1, round(sqrt(3.0 * $core_area / [dict size $leaves]) / $row_height)) * $row_height}]
+  set band_dbu [tornio::dbu $band]
+  set keyed {}
+  dict for {leaf members} $leaves {
+    set sum_x 0
+    set sum_y 0
+    foreach flop $members {
+      lassign $flop inst x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set centre_x [expr {$sum_x / [llength $members]}]
+    set centre_y [expr {$sum_y / [llength $members]}]
+    set row [expr {($centre_y - [tornio::dbu $core_y0]) / $band_dbu}]
+    set along [expr {$row % 2 ? -$centre_x : $centre_x}]
+    foreach flop $members {
+      lassign $flop inst x y
+      lappend keyed [list $row $along $leaf [expr {$row % 2 ? -$x : $x}] $inst]
+    }
+  }
+  set keyed [lsort -integer -index 3 $keyed]
+  set keyed [lsort -integer -index 2 $keyed]
+  set keyed [lsort -integer -index 1 $keyed]
+  set keyed [lsort -integer -index 0 $keyed]
+  return [lmap item $keyed {lindex $item 4}]
+}
+
+set leaf_order [expr {[info exists ::env(LEAF_ORDER)] && $::env(LEAF_ORDER)}]
+set order_proc [expr {$leaf_order ? "leaf_serpentine" : "serpentine"}]
+puts "Ordering the chains by [expr {$leaf_order ? {clock leaf and location} : {location}}]"
+
+# Keep a synchronizer's first stage off the last place of a list, swapping it up
+proc sync_off_end {cells} {
+  set tail [expr {[llength $cells] - 1}]
+  while {$tail > 0 && [string match {u_*sync*.meta*} [tornio::plain [[lindex $cells $tail] getName]]]} {
+    set swap [lindex $cells $tail]
+    lset cells $tail [lindex $cells [expr {$tail - 1}]]
+    lset cells [expr {$tail - 1}] $swap
+    incr tail -1
+  }
+  return $cells
+}
+
+# Put the ring-clock flops of group 0 together at the head of its first
+# chain. They are on ring_clk in func, so every chain hop between them and
+# clk flops is a crossing. One segment leaves a single hop, from ring_clk
+# to clk, which the functional constraints bound like the ring data.
+set ring_segment [sync_off_end [$order_proc $ring_members $core_area $core_y0 $row_height]]
+
+set chains {}
+for {set group 0} {$group < 4} {incr group} {
+  set flops $members($group)
+  set ordered [$order_proc $flops $core_area $core_y0 $row_height]
+  if {$group == 0} {
+    set ordered [concat $ring_segment $ordered]
+  }
+  set count [llength $ordered]
+  puts [format "Group %d: %d flops" $group $count]
 
   # Cut the serpentine into equal chains
   for {set part 0} {$part < $chains_per_group} {incr part} {
@@ -61,21 +132,12 @@ for {set group 0} {$group < 4} {incr group} {
 
 # Keep a synchronizer's first stage off every chain tail, because the tail
 # must settle within the tester's strobe. Swap it one place up the chain.
-set moved 0
 set checked {}
 foreach chain $chains {
   lassign $chain index group cells
-  set tail [expr {[llength $cells] - 1}]
-  while {$tail > 0 && [string match {u_*sync*.meta*} [tornio::plain [[lindex $cells $tail] getName]]]} {
-    set swap [lindex $cells $tail]
-    lset cells $tail [lindex $cells [expr {$tail - 1}]]
-    lset cells [expr {$tail - 1}] $swap
-    incr moved
-  }
-  lappend checked [list $index $group $cells]
+  lappend checked [list $index $group [sync_off_end $cells]]
 }
 set chains $checked
-puts "Moved $moved synchronizer stages off a chain tail"
 
 # Place a port buffer beside its pin
 proc port_buffer {block master name bterm} {
@@ -129,10 +191,15 @@ foreach chain [lsort -integer -index 0 $chains] {
     set in_net [odb::dbNet_create $block "scan_in\[$index\]"]
     $in_port connect $in_net
   }
-  set in_buffer [port_buffer $block $buffer_master "scan_in_buf_$index" $in_port]
-  [$in_buffer findITerm A] connect $in_net
-  set previous [odb::dbNet_create $block "scan_in_buf_$index"]
-  [$in_buffer findITerm Y] connect $previous
+  set in_buffer [$block findInst "scan_in_buf_$index"]
+  if {$in_buffer eq "NULL"} {
+    set in_buffer [port_buffer $block $buffer_master "scan_in_buf_$index" $in_port]
+    [$in_buffer findITerm A] connect $in_net
+    set previous [odb::dbNet_create $block "scan_in_buf_$index"]
+    [$in_buffer findITerm Y] connect $previous
+  } else {
+    set previous [[$in_buffer findITerm Y] getNet]
+  }
 
   set lines {}
   set position 0
@@ -164,17 +231,21 @@ foreach chain [lsort -integer -index 0 $chains] {
     set out_net [odb::dbNet_create $block "scan_out\[$index\]"]
     $out_port connect $out_net
   }
-  foreach iterm [$out_net getITerms] {
-    set inst [$iterm getInst]
-    if {[string match TIE* [[$inst getMaster] getName]]} {
-      odb::dbInst_destroy $inst
-    } else {
-      error "scan_out\[$index\] is driven by [tornio::plain [$inst getName]], not a tie cell"
+  set out_buffer [$block findInst "scan_out_buf_$index"]
+  if {$out_buffer eq "NULL"} {
+    foreach iterm [$out_net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match TIE* [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+      } else {
+        error "scan_out\[$index\] is driven by [tornio::plain [$inst getName]], not a tie cell"
+      }
     }
+    set out_buffer [port_buffer $block $buffer_master "scan_out_buf_$index" $out_port]
+    [$out_buffer findITerm Y] connect $out_net
   }
-  set out_buffer [port_buffer $block $buffer_master "scan_out_buf_$index" $out_port]
+  [$out_buffer findITerm A] disconnect
   [$out_buffer findITerm A] connect $previous
-  [$out_buffer findITerm Y] connect $out_net
 
   set length [llength $cells]
   lappend definition [format "chain %d group %d scan_in\[%d\] scan_out\[%d\] length %d output_inverted %d" \
@@ -212,9 +283,24 @@ check_placement
 
 write_db $::env(OUTPUT_DB)
 
+# Chain heads and tails sit a group's stagger away from the mean arrival
+set channel [open $::env(OFFSETS_FILE) w]
+puts $channel "# Generated by flow/stitch.tcl: the scan chain heads and tails of tornio_pdec"
+puts $channel ""
+puts $channel "\[\[timing.offset\]\]"
+puts $channel "name = \["
+foreach chain [lsort -integer -index 0 $chains] {
+  set cells [lindex $chain 2]
+  puts $channel "  \"[tornio::plain [[lindex $cells 0] getName]]\","
+  puts $channel "  \"[tornio::plain [[lindex $cells end] getName]]\","
+}
+puts $channel "\]"
+puts $channel "reason = \"the scan ports of each clock group are timed against the mean arrival of all four groups, and the staggered shift clocks put a group's chain heads and tails up to one and a half steps of the delay line away from that mean\""
+close $channel
+
 set channel [open $::env(CHAIN_FILE) w]
 puts $channel "# Generated by flow/stitch.tcl: scan chains of tornio_pdec"
 puts $channel "# Columns: position, inverted (the cell holds the complement of the bit shifted in at scan_in), master, instance"
 puts $channel [join $definition \n]
 close $channel
-puts "Wrote $::env(OUTPUT_DB) and $::env(CHAIN_FILE)"
+puts "Wrote $::env(OUTPUT_DB), $::env(CHAIN_FILE) and $::env(OFFSETS_FILE)"

@@ -5,7 +5,7 @@ module pdec_delay_cell (
   output logic y
 );
 
-  HB4xp67_ASAP7_75t_R u_cell (
+  HB4xp67_ASAP7_75t_SL u_cell (
     .A(a),
     .Y(y)
   );

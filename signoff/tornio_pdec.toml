@@ -1,45 +1,10 @@
-include = "signoff/tornio_pdec.limits.toml"
-design = "design.json"
-patience = 4
+include = "signoff/tornio_pdec.block.toml"
 
-[files]
-synth = "build/flow/results/asap7/tornio_pdec/p32/1_2_yosys.v"
-odb = "build/flow/results/asap7/tornio_pdec/p32/6_final.odb"
-gds = "build/flow/results/asap7/tornio_pdec/p32/6_final.gds"
-
-# modes
-[[mode]]
-name = "func"
-sdc = ["constraints/tornio_pdec_func.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/tornio_pdec_capture.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/tornio_pdec_shift.sdc"]
-
-# macros and their simulation models
-[[macro]]
-name = "fakeram7_64x256"
-model = ["rtl/models/fakeram7_64x256.sv"]
-
-[[macro]]
-name = "fakeram7_128x64"
-model = ["rtl/models/fakeram7_128x64.sv"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["rtl/models/fakeregfile_64x64.sv"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["rtl/models/fakeregfile_128x64.sv"]
-
-# scan added by the flow
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the scan flops, their enables and the 16 chains are inserted after synthesis; scan_out is tied low in the RTL"
+# Peak decode, every codeword spending its flip budget
+[power]
+mode = "func"
+workload = "test=workload"
+macro_mw.fakeram7_64x256 = 3.0
+macro_mw.fakeram7_128x64 = 1.5
+macro_mw.fakeregfile_128x64 = 1.5
+macro_mw.fakeregfile_64x64 = 1.2

@@ -19,7 +19,7 @@ RING_RTL := \
 	$(ROOT)/rtl/pdec_regs.sv
 
 RING_CELLS := \
-	$(ROOT)/tb/cells/HB4xp67_ASAP7_75t_R.v \
+	$(ROOT)/tb/cells/HB4xp67_ASAP7_75t_SL.v \
 	$(ROOT)/tb/cells/INVx1_ASAP7_75t_R.v \
 	$(ROOT)/tb/cells/AO22x2_ASAP7_75t_R.v
 

@@ -1,0 +1,88 @@
+# Timing ECO on the routed database
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+
+set project [file dirname [file dirname [file normalize [info script]]]]
+set func_sdc $project/constraints/tornio_pdec_func.sdc
+set shift_sdc $::env(SHIFT_FLOW_SDC)
+set hold_margin 5
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+
+read_db $::env(STAGE_DB)
+set block [tornio::block]
+tornio::read_corners {{slow SS} {fast FF}}
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Extract the routed wires once, for both corners
+proc extract {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  write_spef $::env(SCRATCH)/eco.spef
+  read_spef -corner slow $::env(SCRATCH)/eco.spef
+  read_spef -corner fast $::env(SCRATCH)/eco.spef
+}
+
+proc summary {label} {
+  puts "$label"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  puts [format "setup violators %d, hold violators %d" \
+    [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
+}
+
+# Read the routed timing in func and in shift with scan_en free
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+extract
+summary "Routed, func, before the ECO"
+set func_setup [sta::worst_slack_cmd max]
+set func_hold [sta::worst_slack_cmd min]
+
+# Repair what the extracted wires show, func first
+set changed 0
+if {$func_setup < 0} {
+  repair_timing -setup -repair_tns 100 -skip_last_gasp
+  set changed 1
+}
+if {$func_hold < [sta::time_ui_sta $hold_margin]} {
+  repair_timing -hold -hold_margin $hold_margin
+  set changed 1
+}
+
+read_sdc $shift_sdc
+set_propagated_clock [all_clocks]
+summary "Routed, shift with scan_en free, before the ECO"
+if {[sta::worst_slack_cmd min] < [sta::time_ui_sta $hold_margin]} {
+  repair_timing -hold -hold_margin $hold_margin
+  set changed 1
+}
+
+# Route the touched nets again
+if {$changed} {
+  set before [llength [$block getInsts]]
+  detailed_placement
+  tornio::connect_supplies
+  check_placement
+  global_route -start_incremental
+  global_route -end_incremental -congestion_report_file $::env(SCRATCH)/congestion_eco.rpt
+  detailed_route -output_drc $::env(SCRATCH)/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  puts "ECO changed [expr {[llength [$block getInsts]] - $before}] instances in count"
+  read_sdc $func_sdc
+  set_propagated_clock [all_clocks]
+  extract
+  summary "Routed, func, after the ECO"
+} else {
+  puts "No violation to repair, the routing is unchanged"
+}
+
+# Fill the empty sites
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+                  DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+tornio::connect_supplies
+check_placement
+
+write_db $::env(OUTPUT_DB)
+puts "Wrote $::env(OUTPUT_DB)"
