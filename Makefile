@@ -210,7 +210,7 @@ cases:
 	python3 model/gen_cases.py
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/bench
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(THREADS) --out $(SIGNOFF_OUT)/mutants

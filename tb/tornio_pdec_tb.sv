@@ -953,9 +953,8 @@ module tornio_pdec_tb;
     finish_run();
   endtask
 
-  task automatic run_vectors();
+  task automatic stream_file();
     int attempts[1:9];
-    startup();
     for (int a = 1; a <= 9; a++) attempts[a] = 0;
     for (int c = 0; c < nc; c++) attempts[cw_attempts(c)]++;
     note($sformatf("attempts 1 to 9: %0d %0d %0d %0d %0d %0d %0d %0d %0d", attempts[1], attempts[2], attempts[3],
@@ -964,6 +963,19 @@ module tornio_pdec_tb;
     program_masks(0);
     note($sformatf("streaming %0d codewords", nc));
     stream_all();
+  endtask
+
+  task automatic run_vectors();
+    bit used_up = 0;
+    startup();
+    stream_file();
+    wait_outputs();
+
+    // profiles with few information bits, where the flip list can run out
+    load_cases("sparse.memh");
+    for (int c = 0; c < nc; c++) if (!cw_crc_ok(c) && cw_attempts(c) < 9) used_up = 1;
+    if (!used_up) fail("sparse.memh has no codeword whose flip list runs out");
+    stream_file();
     finish_run();
   endtask
 
@@ -1266,11 +1278,13 @@ module tornio_pdec_tb;
     #20 test_mode = 1;
     #20 scan_en = 1;
     #20 test_run = 1;
+    $display("FIGURE shift_start_ns %0d", $rtoi($realtime));
     for (shifts = 0; shifts < 4500; shifts++) begin
       @(negedge test_clk);
       scan_in = 16'(rand32());
       if (shifts >= 4000 && $isunknown(scan_out)) fail($sformatf("scan_out is 0x%04h after %0d shift cycles", scan_out, shifts));
     end
+    $display("FIGURE shift_end_ns %0d", $rtoi($realtime));
     test_run = 0;
     #20 scan_en = 0;
     #20 test_mode = 0;

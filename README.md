@@ -37,17 +37,17 @@ Each run is recorded under [runs/](runs/), with the table of stages in
 
 Closed: the specification, interface and review table; the bit-exact model
 and its vectors; the full RTL at P = 32 with all 12 macros; the twelve-run
-testbench, which passes on the RTL with both throughput figures; the
-constraints of the three modes, whose `constrained` and `sdc` items pass
-`signoff --early` on the placed database in all three modes; the designed
-floorplan and the placed trial netlist, which meets 1.0 GHz at SS in func
-and capture; the project's own floorplan, scan-group and four-state checks;
-CI.
+testbench, which passes on the RTL with both throughput figures and reaches
+every RTL line and 500 of the 501 branches; the constraints of the three
+modes, whose `constrained` and `sdc` items pass `signoff --early` on the
+placed database in all three modes; the designed floorplan and the placed
+trial netlist, which meets 1.0 GHz at SS in func and capture; the project's
+own floorplan, scan-group and four-state checks; CI.
 
 Open, and listed in `signoff/pending` where sign-off judges it:
 
-- mutants: 23 of 30 caught against 26 needed (six of the seven survivors
-  change no output at the ports; the testbench guide gives the reasons);
+- mutants: 24 of 30 caught against 26 needed (the six survivors change no
+  output at the ports; the testbench guide gives the reasons);
 - the placed database of the CI flow has no scan chains, so shift mode has
   no timed path there and the two scan exception items of `signoff --early`
   stand in `signoff/pending`;
@@ -56,8 +56,7 @@ Open, and listed in `signoff/pending` where sign-off judges it:
   func is 42 ps short at global route, capture misses by 290 ps, and the
   shift-clock spacing misses 400 ps at FF;
 - detailed routing, GDS, IR drop, DRC and LVS have not been run, and no whole
-  sign-off run has been made;
-- coverage is not yet in CI (it joins at RTL freeze).
+  sign-off run has been made.
 
 ## Repository
 
@@ -88,7 +87,7 @@ The test command is `make ci` (run by `.ci/run`). It runs, in turn:
 | step | what it does |
 |---|---|
 | `make model-test` | the reference model's own tests and an up-to-date check of the vectors |
-| `make bench` | `signoff run signoff/tornio_pdec.toml --only lock,design,bench` |
+| `make bench` | `signoff run signoff/tornio_pdec.toml --only lock,design,bench,coverage` |
 | `make mutants` | `signoff run ... --only mutants` |
 | `make ci-flow` | synthesis through global placement, failing on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply |
 | `make early` | `signoff run ... --early` on the placed database |
