@@ -18,25 +18,30 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Take the macro clock pins off their gates, so that the tree builder does
-# not put the macros on a tree of their own
-set macro_clocks {}
+# Take the macro clock gates off the tree while it is built. As sinks with
+# nothing behind them they got long chains of delay buffers, which clocked
+# the macros hundreds of ps late. The lead step hangs them back afterwards.
+# Each gate drives one macro clock pin of 25 fF, which an ICGx1 took about
+# 210 ps to switch at SS, so the gate is swapped for the x4 size.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+set macro_gates {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [[$iterm getMTerm] getSigType] eq "CLOCK" ||
-        $net ne "NULL" && [regexp {^[rw]?clk$} [[$iterm getMTerm] getName]]} {
-      lappend macro_clocks [list $iterm $net]
-      $iterm disconnect
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set clock_iterm [$inst findITerm CLK]
+      lappend macro_gates [list $clock_iterm [$clock_iterm getNet]]
+      $clock_iterm disconnect
+      $inst swapMaster $gate_master
+      break
     }
   }
 }
-puts "Disconnected [llength $macro_clocks] macro clock pins"
-if {[llength $macro_clocks] != 19} {
-  error "expected 19 macro clock pins, found [llength $macro_clocks]"
+puts "Took [llength $macro_gates] macro clock gates off the tree"
+if {[llength $macro_gates] != 19} {
+  error "expected 19 macro clock gates, found [llength $macro_gates]"
 }
 
 # Lift dont_touch from the clock muxes while the trees are built, because
@@ -57,8 +62,8 @@ foreach inst $kept {
   $inst setDoNotTouch 1
 }
 
-# Hang the macros back on their gates
-foreach pair $macro_clocks {
+# Hang the macro clock gates on their group clock roots, for the lead step
+foreach pair $macro_gates {
   lassign $pair iterm net
   $iterm connect $net
 }

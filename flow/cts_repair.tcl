@@ -8,7 +8,6 @@ set project [file dirname [file dirname [file normalize [info script]]]]
 set func_sdc $project/constraints/tornio_pdec_func.sdc
 set macro_lead 50.0
 set hold_margin 20
-set reach_um 150
 
 read_db $::env(STAGE_DB)
 set block [tornio::block]
@@ -75,7 +74,27 @@ proc gate_lead {gate flop_mean} {
   return $lead
 }
 
-# Clock tree nets by group, with the arrival at their driver
+# True for a tree net that reaches its group mux through buffers alone. A
+# net behind a clock gate would make the macro clock follow that gate's enable.
+proc ungated {net} {
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[regexp {^u_clock_ctrl\.g_group\[[0-3]\]\.u_mux\.u_mux$} [tornio::plain [$inst getName]]]} {
+      return 1
+    }
+    if {![regexp {^(BUF|CKBUF)} [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 0
+}
+
+# Clock tree nets, with the arrival at their driver
 set tree_nets {}
 foreach net [$block getNets] {
   if {![regexp {^(clknet|delaynet)_} [$net getName]]} {
@@ -88,38 +107,39 @@ foreach net [$block getNets] {
   set inst [$driver getInst]
   lassign [$inst getLocation] x y
   set arrival [pin_arrival [get_pins [$inst getName]/[[$driver getMTerm] getName]]]
-  if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
-    lappend tree_nets [list $net [tornio::clock_group $net] $x $y $arrival]
+  if {[string is double -strict $arrival] && abs($arrival) < 1e6 && [ungated $net]} {
+    lappend tree_nets [list $net $x $y $arrival]
   }
 }
 puts "[llength $tree_nets] clock tree nets"
 
-# Hang each macro clock gate on the tree net near it whose arrival gives
-# the lead. The tree builder delays the leaves of these gates to match the
-# gated subtrees, so the leaf the gate got is often late. Any group's tree
-# serves, because all four carry clk in func and capture, and the macro
-# clock gates stay closed in shift.
-set reach [tornio::dbu $reach_um]
+# The tree was built without the macro clock gates, which hang on their
+# group clock roots. Move each to the tree net near it whose arrival gives
+# the lead. The wire to the net and the load added to it move the arrival,
+# so the choice is measured and its target corrected over a few rounds.
+# A net takes one gate at most, and any group's tree serves, since all
+# four carry clk in func and capture and these gates are closed in shift.
+# A late macro clock costs hold buffers on every input, an early one only
+# some setup on the write paths, so a late lead counts double
+proc lead_cost {lead target} {
+  return [expr {$lead < $target ? 2.0 * ($target - $lead) : $lead - $target}]
+}
+
+set reach [tornio::dbu 100]
 foreach gate $gates {
-  set clock_iterm [$gate findITerm CLK]
-  set leaf($gate) [$clock_iterm getNet]
-  set best($gate) $leaf($gate)
-  set best_error($gate) [expr {abs([gate_lead $gate $flop_mean] - $macro_lead)}]
   set gate_delay($gate) [expr {[pin_arrival [get_pins [$gate getName]/GCLK]] - [pin_arrival [get_pins [$gate getName]/CLK]]}]
   set correction($gate) 0.0
 }
-
-# The wire to a distant net and the load it adds move the arrival, so the
-# choice is measured and the target corrected over a few rounds
 for {set round 1} {$round <= 4} {incr round} {
+  set taken {}
   foreach gate $gates {
     set target [expr {$flop_mean - $macro_lead - $gate_delay($gate) + $correction($gate)}]
     lassign [$gate getLocation] gate_x gate_y
-    set choice $leaf($gate)
+    set choice ""
     set choice_error 1e9
     foreach entry $tree_nets {
-      lassign $entry net net_group x y arrival
-      if {$net_group < 0 || [tornio::ring_clock $net] || abs($x - $gate_x) + abs($y - $gate_y) > $reach} {
+      lassign $entry net x y arrival
+      if {[dict exists $taken $net] || abs($x - $gate_x) + abs($y - $gate_y) > $reach} {
         continue
       }
       set error [expr {abs($arrival - $target)}]
@@ -128,6 +148,10 @@ for {set round 1} {$round <= 4} {incr round} {
         set choice_error $error
       }
     }
+    if {$choice eq ""} {
+      continue
+    }
+    dict set taken $choice 1
     set clock_iterm [$gate findITerm CLK]
     $clock_iterm disconnect
     $clock_iterm connect $choice
@@ -136,22 +160,27 @@ for {set round 1} {$round <= 4} {incr round} {
   set worst 0.0
   foreach gate $gates {
     set lead [gate_lead $gate $flop_mean]
-    set error [expr {abs($lead - $macro_lead)}]
-    if {$error < $best_error($gate)} {
-      set best($gate) [[$gate findITerm CLK] getNet]
-      set best_error($gate) $error
-    }
     set correction($gate) [expr {$correction($gate) + $lead - $macro_lead}]
-    set worst [expr {max($worst, $error)}]
+    set worst [expr {max($worst, abs($lead - $macro_lead))}]
+    set cost [lead_cost $lead $macro_lead]
+    if {![info exists best_cost($gate)] || $cost < $best_cost($gate)} {
+      set best_cost($gate) $cost
+      set best_net($gate) [[$gate findITerm CLK] getNet]
+    }
   }
   puts [format "Macro clock lead, round %d: largest error %.1f ps" $round $worst]
 }
 
-# Keep the best net found for each gate, its own leaf included
-foreach gate $gates {
+# Keep each gate's best round, unless another gate took that net first
+set taken {}
+foreach gate [lsort -command {apply {{a b} {
+    expr {$::best_cost($a) < $::best_cost($b) ? -1 : $::best_cost($a) > $::best_cost($b)}}}} $gates] {
   set clock_iterm [$gate findITerm CLK]
-  $clock_iterm disconnect
-  $clock_iterm connect $best($gate)
+  if {![dict exists $taken $best_net($gate)]} {
+    $clock_iterm disconnect
+    $clock_iterm connect $best_net($gate)
+  }
+  dict set taken [$clock_iterm getNet] 1
 }
 estimate_parasitics -placement
 foreach gate $gates {

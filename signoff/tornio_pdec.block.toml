@@ -6,10 +6,14 @@ include = [
 design = "design.json"
 patience = 4
 
+# The flow's results folder, p32 unless -D variant=... names another
+[vars]
+variant = "p32"
+
 [files]
-synth = "build/flow/results/asap7/tornio_pdec/p32/1_2_yosys.v"
-odb = "build/flow/results/asap7/tornio_pdec/p32/6_final.odb"
-gds = "build/flow/results/asap7/tornio_pdec/p32/6_final.gds"
+synth = "build/flow/results/asap7/tornio_pdec/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/tornio_pdec/$variant/6_final.odb"
+gds = "build/flow/results/asap7/tornio_pdec/$variant/6_final.gds"
 
 # modes
 [[mode]]
