@@ -116,3 +116,13 @@ Changes to the architecture
      - minor
      - None in the structure: the fakeram has no write mask, so a word is written whole. The schedule starts the next word every three cycles, and the throughput targets still hold (1,829 and 12,481 cycles against 2,400 and 21,600).
      - bench runs ``first_pass`` and ``workload`` at P = 32
+   * - 15
+     - The shift delay line of 12 RVT HB4xp67 cells a step gave group spacings of 313 to 386 ps at FF while a step at SS was about 1.2 ns. Its SS to FF delay ratio of 2.2, together with the group skew, leaves no step that clears 400 ps at FF and stays near 1.1 ns at SS.
+     - serious
+     - The line is built from SLVT HB4xp67 cells, 17 a step, whose ratio is 1.8 (about 580 ps at FF and 1.05 ns at SS on the line alone).
+     - the own final checks (spacing at SS, TT and FF)
+   * - 16
+     - With the macro clock gates on the tree as sinks, the tree builder put delay-buffer chains of up to 600 ps in front of the regfile gates, and an ICGx1 took about 210 ps to switch a macro clock pin, so most macros were clocked late and their inputs drew most of the hold buffers.
+     - serious
+     - The macro clock gates are ICGx4 cells, taken off the tree while it is built and hung on an ungated tree net chosen for the 50 ps lead.
+     - the clock reports of ``make cts`` (macro clock arrivals) and the own hold-buffer check

@@ -78,6 +78,47 @@ if {$changed} {
   puts "No violation to repair, the routing is unchanged"
 }
 
+# Give every net that shares its name with an instance a name of its own,
+# since a Verilog module cannot declare both
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "Renamed $renamed nets that shared a name with an instance"
+
+# Bring the masters in the chain definition up to date after the resizing
+set chain_file [expr {[info exists ::env(CHAIN_FILE)] ? $::env(CHAIN_FILE) :
+                      "[file dirname $::env(STAGE_DB)]/tornio_pdec.chains"}]
+set channel [open $chain_file]
+set lines [split [string trimright [read $channel] \n] \n]
+close $channel
+set updated 0
+set out {}
+foreach line $lines {
+  if {[regexp {^(\s+\d+ \d )(\S+)(\s+)(\S+)$} $line -> head master gap name]} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "chain cell $name is not in the database"
+    }
+    set now [[$inst getMaster] getName]
+    if {$now ne $master} {
+      incr updated
+    }
+    set line [format "%s%-22s %s" $head $now $name]
+  }
+  lappend out $line
+}
+set channel [open $chain_file w]
+puts $channel [join $out \n]
+close $channel
+puts "Updated the master of $updated chain cells in $chain_file"
+
 # Fill the empty sites
 filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
                   DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}

@@ -195,7 +195,7 @@ foreach chain [lsort -integer -index 0 $chains] {
   if {$in_buffer eq "NULL"} {
     set in_buffer [port_buffer $block $buffer_master "scan_in_buf_$index" $in_port]
     [$in_buffer findITerm A] connect $in_net
-    set previous [odb::dbNet_create $block "scan_in_buf_$index"]
+    set previous [odb::dbNet_create $block "scan_head_$index"]
     [$in_buffer findITerm Y] connect $previous
   } else {
     set previous [[$in_buffer findITerm Y] getNet]
