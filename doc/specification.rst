@@ -510,6 +510,19 @@ The block area is the standard-cell area plus 8,271 um2 of macros, at 48%
 utilization, in a rectangle with width to height of 1.25. The outline is
 fixed at RTL freeze from the measured area.
 
+The RTL is frozen with the SLVT delay line of 17 cells a step. Its synthesis
+at P = 32 has 51,944 standard cells of 6,487.1 um2, and the scan swap adds
+0.0729 um2 to each of the 6,844 flops. The core then needs
+
+   (6,487.1 + 498.9 + 8,270.9) um2 / 0.48 = 31,785 um2,
+
+which at 1.25:1 is 199.33 x 159.46 um. The height is rounded up to whole
+rows of 0.27 um (159.570 um), and 1.25 times that up to a multiple of
+0.432 um, the site and the M5 pitch (199.584 um). The die adds 3.456 um at the
+west and east edges and 2.7 um at the north and south, for an outline of
+206.496 x 164.970 um (1.252:1). Later RTL changes need a reason from a
+report, a review or a failing test.
+
 .. list-table::
    :header-rows: 1
 

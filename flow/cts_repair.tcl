@@ -19,8 +19,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Arrivals at the fast corner, where the macros' 50 ps hold is judged
 proc pin_arrival {pin} {
-  return [get_property $pin arrival_max_rise]
+  return [get_property $pin arrival_min_rise]
 }
 
 proc driver_iterm {net} {

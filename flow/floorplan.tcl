@@ -61,11 +61,11 @@ foreach inst [[tornio::block] getInsts] {
   }
 }
 
-# Size the core for the target utilization and aspect ratio
+# Use the core frozen with the RTL, which the measured area at the target
+# utilization and aspect ratio gave then, and print what the area needs now
 set core_area [expr {($std_area + $scan_growth + $macro_area) / $tornio::utilization}]
-set core_height [expr {sqrt($core_area / $tornio::aspect)}]
-set core_height [expr {0.27 * ceil($core_height / 0.27)}]
-set core_width [expr {$tornio::macro_grid_x * ceil($core_height * $tornio::aspect / $tornio::macro_grid_x)}]
+set core_width $tornio::frozen_core_width
+set core_height $tornio::frozen_core_height
 set die_width [expr {$core_width + 2 * $tornio::margin_x}]
 set die_height [expr {$core_height + 2 * $tornio::margin_y}]
 puts [format "Standard cells %.1f um2, scan growth %.1f um2 (%d flops), macros %.1f um2" \

@@ -6,6 +6,10 @@ namespace eval tornio {
   variable utilization 0.48
   variable aspect 1.25
 
+  # Core outline frozen with the RTL (the specification, section Floorplan)
+  variable frozen_core_width 199.584
+  variable frozen_core_height 159.570
+
   # Hierarchical names that tell the two tree banks apart
   variable bank_a_pattern {*bank_a*}
   variable bank_b_pattern {*bank_b*}
