@@ -41,8 +41,19 @@ summary "Routed, func, before the ECO"
 set func_setup [sta::worst_slack_cmd max]
 set func_hold [sta::worst_slack_cmd min]
 
-# Repair what the extracted wires show, func first
+# Repair slew, capacitance and fanout on the extracted wires
+proc masters {block} {
+  return [lmap inst [$block getInsts] {[$inst getMaster] getName}]
+}
 set changed 0
+set before [masters $block]
+repair_design
+if {[masters $block] ne $before} {
+  set changed 1
+}
+puts "repair_design: [expr {[llength [$block getInsts]] - [llength $before]}] instances added, changed $changed"
+
+# Repair what the extracted wires show, func first
 if {$func_setup < 0} {
   repair_timing -setup -repair_tns 100 -skip_last_gasp
   set changed 1

@@ -23,7 +23,7 @@ pin_access
 global_route -congestion_report_file $::env(SCRATCH)/congestion.rpt -allow_congestion -verbose
 
 # Save the congestion map of the first routing pass
-save_image -width 600 \
+save_image -width 400 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Nets/Signal false} \
