@@ -3,18 +3,25 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
-set project [file dirname [file dirname [file normalize [info script]]]]
+set script [file normalize [info script]]
+set project [file dirname [file dirname $script]]
 set func_sdc $project/constraints/tornio_pdec_func.sdc
 set shift_sdc $::env(SHIFT_FLOW_SDC)
 set hold_margin 5
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+
+# The func pass runs first and starts the shift pass in a session of its
+# own, because OpenSTA cannot replace a port delay that has a reference pin,
+# so one session cannot read both modes' constraints
+set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : "func"}]
+puts "ECO pass: $pass"
 
 read_db $::env(STAGE_DB)
 set block [tornio::block]
 tornio::read_corners {{slow SS} {fast FF}}
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Extract the routed wires once, for both corners
+# Extract the routed wires, for both corners
 proc extract {} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
@@ -32,61 +39,67 @@ proc summary {label} {
     [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
 }
 
-# Read the routed timing in func and in shift with scan_en free
-set ::clock_tree_built 1
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
-extract
-summary "Routed, func, before the ECO"
-set func_setup [sta::worst_slack_cmd max]
-set func_hold [sta::worst_slack_cmd min]
-
-# Repair slew, capacitance and fanout on the extracted wires
 proc masters {block} {
   return [lmap inst [$block getInsts] {[$inst getMaster] getName}]
 }
-set changed 0
-set before [masters $block]
-repair_design
-if {[masters $block] ne $before} {
-  set changed 1
-}
-puts "repair_design: [expr {[llength [$block getInsts]] - [llength $before]}] instances added, changed $changed"
 
-# Repair what the extracted wires show, func first
-if {$func_setup < 0} {
-  repair_timing -setup -repair_tns 100 -skip_last_gasp
-  set changed 1
-}
-if {$func_hold < [sta::time_ui_sta $hold_margin]} {
-  repair_timing -hold -hold_margin $hold_margin
-  set changed 1
-}
-
-read_sdc $shift_sdc
-set_propagated_clock [all_clocks]
-summary "Routed, shift with scan_en free, before the ECO"
-if {[sta::worst_slack_cmd min] < [sta::time_ui_sta $hold_margin]} {
-  repair_timing -hold -hold_margin $hold_margin
-  set changed 1
-}
-
-# Route the touched nets again
-if {$changed} {
-  set before [llength [$block getInsts]]
+# Route the nets that a repair touched
+proc reroute {block} {
   detailed_placement
   tornio::connect_supplies
   check_placement
   global_route -start_incremental
   global_route -end_incremental -congestion_report_file $::env(SCRATCH)/congestion_eco.rpt
   detailed_route -output_drc $::env(SCRATCH)/eco_drc.rpt -droute_end_iter 64 -verbose 1
-  puts "ECO changed [expr {[llength [$block getInsts]] - $before}] instances in count"
+}
+
+set ::clock_tree_built 1
+set changed 0
+set before [masters $block]
+
+if {$pass eq "func"} {
+  # Repair slew, capacitance and fanout, then setup and hold, in func
   read_sdc $func_sdc
   set_propagated_clock [all_clocks]
   extract
-  summary "Routed, func, after the ECO"
+  summary "Routed, func, before the ECO"
+  set func_setup [sta::worst_slack_cmd max]
+  set func_hold [sta::worst_slack_cmd min]
+  repair_design
+  if {$func_setup < 0} {
+    repair_timing -setup -repair_tns 100 -skip_last_gasp
+  }
+  if {$func_hold < [sta::time_ui_sta $hold_margin]} {
+    repair_timing -hold -hold_margin $hold_margin
+  }
 } else {
-  puts "No violation to repair, the routing is unchanged"
+  # Repair hold in shift, with scan_en free
+  read_sdc $shift_sdc
+  set_propagated_clock [all_clocks]
+  extract
+  summary "Routed, shift with scan_en free, before the ECO"
+  if {[sta::worst_slack_cmd min] < [sta::time_ui_sta $hold_margin]} {
+    repair_timing -hold -hold_margin $hold_margin
+  }
+}
+
+set after [masters $block]
+if {$after ne $before} {
+  puts "ECO pass $pass: [expr {[llength $after] - [llength $before]}] instances added, cells changed, routing again"
+  reroute $block
+  extract
+  summary "Routed, $pass, after the ECO"
+} else {
+  puts "ECO pass $pass: no change, the routing is unchanged"
+}
+
+if {$pass eq "func"} {
+  set shift_input $::env(OUTPUT_DB).func.odb
+  write_db $shift_input
+  set ::env(ECO_PASS) shift
+  set ::env(STAGE_DB) $shift_input
+  exec [info nameofexecutable] -no_init -no_splash -threads $threads -exit $script >@ stdout 2>@ stderr
+  exit
 }
 
 # Give every net that shares its name with an instance a name of its own,
@@ -102,7 +115,7 @@ puts "Renamed $renamed nets that shared a name with an instance"
 
 # Bring the masters in the chain definition up to date after the resizing
 set chain_file [expr {[info exists ::env(CHAIN_FILE)] ? $::env(CHAIN_FILE) :
-                      "[file dirname $::env(STAGE_DB)]/tornio_pdec.chains"}]
+                      "[file dirname $::env(OUTPUT_DB)]/tornio_pdec.chains"}]
 set channel [open $chain_file]
 set lines [split [string trimright [read $channel] \n] \n]
 close $channel
