@@ -188,11 +188,12 @@ signoff-inputs: $(BUMPS_FILE) $(RESULTS)/4_0_scan.odb
 
 own-checks: $(RESULTS)/6_final.odb
 	-$(MAKE) --no-print-directory check-chains
+	-DB=$(RESULTS)/6_final.odb $(OPENROAD) checks/floorplan.tcl
 	-DB=$(RESULTS)/6_final.odb CHAINS=$(CHAIN_FILE) $(OPENROAD) checks/final.tcl
 	-NETLIST=$(RESULTS)/6_final.v CHAINS=$(CHAIN_FILE) checks/shift_sim.sh
 	-checks/fourstate.sh
 
-signoff: $(RESULTS)/6_final.gds signoff-inputs
+signoff: $(RESULTS)/6_final.gds signoff-inputs views
 	-signoff run signoff/tornio_pdec.toml --out $(SIGNOFF_OUT)/func
 	-signoff run signoff/tornio_pdec_shift.toml --only power,ir --out $(SIGNOFF_OUT)/shift
 	$(MAKE) --no-print-directory own-checks

@@ -23,7 +23,11 @@ set_timing_derate -cell_delay -late 1.10 $macro_cells
 set_timing_derate -cell_check -late 1.10 $macro_cells
 
 # Port drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+# The timing views for the top level are written without the driver, since
+# write_timing_model would count its delay into every arc.
+if {![info exists ::tornio_views] || !$::tornio_views} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Ring crossings

@@ -14,7 +14,7 @@ BACKEND_ENV   = DONT_USE_CELLS="$(PNR_DONT_USE)" SCRATCH=$(BACKEND_OUT) THREADS=
 FINISH_ARGS = DONT_USE_CELLS="$(PNR_DONT_USE)" GDS_ALLOW_EMPTY="fake.*" \
               PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= SKIP_REPORT_METRICS=1
 
-.PHONY: stitch cts route detail-route eco final gds clock-reports
+.PHONY: stitch cts route detail-route eco final gds views clock-reports
 
 stitch: $(BACKEND_OUT)/3_stitch.odb
 cts: $(BACKEND_OUT)/4_cts.odb clock-reports
@@ -81,6 +81,16 @@ $(BACKEND_OUT)/6_final.odb: $(BACKEND_OUT)/5_3_fillcell.odb
 
 $(BACKEND_OUT)/6_final.gds: $(BACKEND_OUT)/6_final.odb
 	$(ORFS) $(FINISH_ARGS) do-gds
+
+# Hand-off views: a timing model per corner, the abstract, the constraints,
+# with the netlist, DEF, SPEF, GDS and chain file beside them
+VIEWS_DIR = $(BACKEND_OUT)/views
+views: $(VIEWS_DIR)/tornio_pdec_SS.lib $(VIEWS_DIR)/tornio_pdec_FF.lib
+
+$(VIEWS_DIR)/tornio_pdec_%.lib: $(BACKEND_OUT)/6_final.odb flow/views.tcl $(SDC_FILES)
+	@mkdir -p $(VIEWS_DIR)
+	STAGE_DB=$< SPEF=$(BACKEND_OUT)/6_final.spef CORNER=$* VIEWS_DIR=$(VIEWS_DIR) \
+	  $(OPENROAD) flow/views.tcl
 
 # Trace the chains in the database against the chain file
 .PHONY: check-chains
