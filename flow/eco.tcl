@@ -137,11 +137,12 @@ summary "Routed, $pass, before the ECO"
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "Slew and capacitance violations: $electrical"
 
-# Repair only what fails: slew, capacitance and setup in func, hold in both
+# Repair only what fails: setup in func, hold in both. Slew and capacitance
+# are repaired at global route; here they are only counted, because their
+# fixes resize cells across the block, and the incremental detailed route of
+# this OpenROAD on a routed database reported hundreds of thousands of
+# violations after such a resize.
 set repairs {}
-if {$electrical > 0 && $pass eq "func"} {
-  lappend repairs design
-}
 if {[sta::worst_slack_cmd max] < 0 && $pass eq "func"} {
   lappend repairs setup
 }
@@ -158,7 +159,6 @@ if {[llength $repairs] == 0} {
   puts "ECO pass $pass: repairing [join $repairs {, }]"
   foreach repair $repairs {
     switch $repair {
-      design {repair_design}
       setup {repair_timing -setup -repair_tns 100 -skip_last_gasp}
       hold {repair_timing -hold -hold_margin $hold_margin}
     }

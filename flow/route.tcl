@@ -38,7 +38,9 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Repair on the routed parasitics, then route the moved nets again
+# Repair slew, capacitance, setup and hold on the routed parasitics, then
+# route the moved nets again
+repair_design
 repair_timing -setup -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
