@@ -150,6 +150,18 @@ if {[sta::worst_slack_cmd min] < 0} {
   lappend repairs hold
 }
 
+# The repairs are made only with ECO_REPAIR=1. In this OpenROAD the detailed
+# route that follows them, on a routed database read from disk, reported
+# about 790,000 violations at 40% of its first pass, even for four nets, so
+# by default the failing endpoints are reported and the routing is kept.
+set repair_enabled [expr {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR)}]
+if {[llength $repairs] > 0 && !$repair_enabled} {
+  puts "ECO pass $pass: [join $repairs {, }] fails; left for a repair with ECO_REPAIR=1, the routing is unchanged"
+  report_checks -path_delay min -group_path_count 5 -format end
+  report_checks -path_delay max -group_path_count 5 -format end
+  set repairs {}
+}
+
 set output $::env(OUTPUT_DB).$pass.odb
 if {[llength $repairs] == 0} {
   # Hand on the database as it was read, with the router's patches
