@@ -71,9 +71,15 @@ if {$pass eq "finish"} {
   close $channel
   puts "Updated the master of $updated chain cells in $chain_file"
 
-  # Fill the empty sites
-  filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-                    DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+  # Fill the empty sites, with the fillers of every Vt flavour, since a
+  # filler must match the implant of its neighbours
+  set fillers {}
+  foreach flavour {R L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+      lappend fillers ${cell}_ASAP7_75t_$flavour
+    }
+  }
+  filler_placement $fillers
   tornio::connect_supplies
   check_placement
 
