@@ -162,7 +162,7 @@ if {[sta::worst_slack_cmd min] < 0} {
 # by default the failing endpoints are reported and the routing is kept.
 set repair_enabled [expr {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR)}]
 if {[llength $repairs] > 0 && !$repair_enabled} {
-  puts "ECO pass $pass: [join $repairs {, }] fails; left for a repair with ECO_REPAIR=1, the routing is unchanged"
+  puts "ECO pass $pass: [join $repairs {, }] fails; left for a repair with ECO_REPAIR=1"
   report_checks -path_delay min -group_path_count 5 -format end
   report_checks -path_delay max -group_path_count 5 -format end
   set repairs {}
@@ -171,7 +171,7 @@ if {[llength $repairs] > 0 && !$repair_enabled} {
 set output $::env(OUTPUT_DB).$pass.odb
 if {[llength $repairs] == 0} {
   # Hand on the database as it was read, with the router's patches
-  puts "ECO pass $pass: nothing fails, the routing is unchanged"
+  puts "ECO pass $pass: no repair, the routing is unchanged"
   file copy -force $::env(STAGE_DB) $output
 } else {
   puts "ECO pass $pass: repairing [join $repairs {, }]"
