@@ -175,6 +175,17 @@ proc drop_tie {net} {
 
 # Stitch each chain from scan_in through SI and QN to scan_out
 set buffer_master [[ord::get_db] findMaster $port_buffer]
+
+# In shift the ring flops take the group-0 tap through the short ring tree,
+# about 300 ps at SS ahead of the group-0 flops, so the one hop from the ring
+# segment to a clk flop missed hold by 33 ps after routing. Once the tree is
+# built, that hop gets five SLVT HB4xp67 cells, about 310 ps at SS.
+set ring_names {}
+foreach flop $ring_members {
+  dict set ring_names [[lindex $flop 0] getName] 1
+}
+set delay_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_SL]
+set ring_hop_cells 5
 set definition {}
 set inversions 0
 foreach chain [lsort -integer -index 0 $chains] {
@@ -203,7 +214,23 @@ foreach chain [lsort -integer -index 0 $chains] {
 
   set lines {}
   set position 0
+  set last_inst ""
   foreach inst $cells {
+    if {$leaf_order && $last_inst ne "" && [dict exists $ring_names [$last_inst getName]] &&
+        ![dict exists $ring_names [$inst getName]]} {
+      lassign [$inst getLocation] x y
+      for {set step 0} {$step < $ring_hop_cells} {incr step} {
+        set cell [odb::dbInst_create $block $delay_master "scan_ring_hop_${index}_$step"]
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        [$cell findITerm A] connect $previous
+        set previous [odb::dbNet_create $block "scan_ring_hop_${index}_${step}_out"]
+        [$cell findITerm Y] connect $previous
+        $cell setDoNotTouch 1
+      }
+      puts "Chain $index: $ring_hop_cells delay cells on the hop from the ring segment"
+    }
+    set last_inst $inst
     set si [$inst findITerm SI]
     set old [$si getNet]
     $si disconnect

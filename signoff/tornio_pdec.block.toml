@@ -51,3 +51,26 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops, their enables and the 16 chains are inserted after synthesis; scan_out is tied low in the RTL"
+
+# clock-domain crossings of the register ring
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ack", "u_regs.core_in_reset", "u_ring_node.req", "u_ring_node.reset_ack"]
+reason = "the request, acknowledge, core-in-reset flag and its acknowledge of the four-phase handshake, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ack_status", "u_regs.ack_rdata", "u_ring_node.req_write", "u_ring_node.req_wdata", "u_ring_node.req_index"]
+reason = "access and response data, held while the synchronized request or acknowledge that loads them is high"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset is asynchronous to clk and enters through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["capture"]
+reason = "in test mode the tester holds rst_n static during capture, and it bypasses the synchronizer to reach the core registers directly"
