@@ -74,8 +74,12 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # Scan ports
 # scan_en is held low in this mode, so the scan inputs reach only unselected
-# SI pins and the chain outputs carry nothing that the tester strobes.
+# SI pins and the chain outputs carry nothing that the tester strobes. The
+# inputs keep a one-period bound rather than a false path, because chain 0
+# starts at a ring-clock flop, where a clk input without a bound is an
+# unbounded crossing.
 set_input_delay {*}$core_outside 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_outside 0 [get_ports {scan_out[*]}]
-set_false_path -from [get_ports {scan_in[*]}]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
