@@ -115,6 +115,71 @@ reaches the clock tree and routing.
      -
      -
      - `backend_first_pass.rst`
+   * - second pass (p32b)
+     - clock trees
+     - 32
+     - -1.2
+     - -2
+     - -1.2
+     - -0.7
+     - +29.1 SS, +15.4 FF (func)
+     -
+     -
+     -
+     - 3,804 func and 5 shift hold buffers
+     - `backend_second_pass.rst`
+   * - second pass (p32b)
+     - global route
+     - 32
+     - +0.6
+     - 0
+     -
+     -
+     - +11.3 SS (func)
+     - 0 (18.6%)
+     -
+     -
+     -
+     - `backend_second_pass.rst`
+   * - second pass (p32b)
+     - detailed route, extracted
+     - 32
+     - +9.8
+     - 0
+     -
+     -
+     - +4.2 (func), -33.3 (shift)
+     - 0
+     - 0 (router)
+     - 48,047
+     -
+     - `signoff_p32b.rst`
+   * - clean rebuild (p32)
+     - global route
+     - 32
+     - +0.1
+     - 0
+     -
+     -
+     - +11.3 SS (func)
+     - 0 (18.6%)
+     -
+     -
+     - 3,533 func and 5 shift hold buffers
+     - `signoff_clean.rst`
+   * - clean rebuild (p32)
+     - detailed route, extracted
+     - 32
+     - +4.3
+     - 0
+     -
+     - -21.8 (scan_en free)
+     - +1.2 (func), -56.1 (shift)
+     - 0
+     - 0 (router)
+     -
+     -
+     - `signoff_clean.rst`
 
 Figures of the bench come from ``signoff run --only bench``; the latest are in
 the README's table.
