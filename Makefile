@@ -186,8 +186,10 @@ signoff-inputs: $(BUMPS_FILE) $(RESULTS)/4_0_scan.odb
 	  else cp $$1 $$2; echo "signoff-inputs: $$2 differed from this build and was updated, commit it"; fi; \
 	done
 
-own-checks: $(RESULTS)/6_final.odb
-	-$(MAKE) --no-print-directory check-chains
+# The own checks read the final results as they are, and never rebuild them
+own-checks:
+	@test -f $(RESULTS)/6_final.odb || { echo "FAIL own-checks: no $(RESULTS)/6_final.odb"; exit 1; }
+	-STAGE_DB=$(RESULTS)/6_final.odb CHAIN_FILE=$(CHAIN_FILE) $(OPENROAD) flow/check_chains.tcl
 	-DB=$(RESULTS)/6_final.odb $(OPENROAD) checks/floorplan.tcl
 	-DB=$(RESULTS)/6_final.odb CHAINS=$(CHAIN_FILE) $(OPENROAD) checks/final.tcl
 	-NETLIST=$(RESULTS)/6_final.v CHAINS=$(CHAIN_FILE) checks/shift_sim.sh
