@@ -84,6 +84,9 @@ set std_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
@@ -571,12 +574,12 @@ set scan_flops [expr {$flop_count - [llength $plain_flops]}]
 verdict "scan enables on scan_en" [expr {[llength $unhooked] == 0 && $scan_flops > 0}] \
   "[expr {$scan_flops - [llength $unhooked]}] of $scan_flops" "all" $unhooked
 
-# Count the SLVT cells, leaving out the taps
+# Count the SLVT cells, leaving out the taps and the fill of a routed database
 set logic_cells 0
 set slvt_cells 0
 foreach inst $std_cells {
   set master_name [[$inst getMaster] getName]
-  if {[string match TAPCELL* $master_name]} {
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} $master_name]} {
     continue
   }
   incr logic_cells
