@@ -180,6 +180,19 @@ reaches the clock tree and routing.
      -
      -
      - `signoff_clean.rst`
+   * - clean rebuild (p32)
+     - sign-off
+     - 32
+     - +4.3
+     - 0
+     - +4.3
+     - +6.8
+     - +1.2 FF (func), -56.1 SS (shift)
+     - 0
+     - 0
+     - 58,828
+     - 7,704.7
+     - `signoff_clean.rst`
 
 Figures of the bench come from ``signoff run --only bench``; the latest are in
 the README's table.

@@ -111,3 +111,70 @@ The failing items are in ``signoff/pending`` with these figures. Two of them
 were judged again on this database after changes to the configuration: the
 crossings check with the ring and reset entries passed (8 of 8 items,
 ``signoff run --only crossings``).
+
+Own checks
+----------
+
+The own checks ran by hand on the final results, with the commands of ``make
+own-checks``, after the chain check's sub-make had started to rebuild the
+clone from synthesis once its scripts were updated (it was stopped before it
+reached the routed results, and ``make own-checks`` no longer calls make).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - chain trace (``flow/check_chains.tcl``)
+     - 16 chains as in the chain file, lengths 423 to 434
+   * - floorplan check on the final database
+     - 22 of 22, utilization 50.57% without fill, SLVT 7.81%
+   * - final check (``checks/final.tcl``)
+     - 14 of 15: hold buffers 6.27% of the cell area (4.13% func, 2.14% scan paths), SLVT 7.81%, M7 reservation kept with no block wire on it, group shares up to 25.34%, chain lengths within 2.60%, every SE pin on ``scan_en``; shift spacing missed at FF
+   * - shift simulation (``checks/shift_sim.sh``)
+     - 16 of 16 chains, 904 bits at each output and every cell's held bit as expected, 114 s
+   * - four-state simulation (``checks/fourstate.sh``)
+     - 9 of 9
+
+.. list-table:: Shift spacing, latest flop of a group to the earliest of the next (ps, nominal arrivals; derated in brackets)
+   :header-rows: 1
+
+   * - corner
+     - 0 to 1
+     - 1 to 2
+     - 2 to 3
+   * - SS
+     - 739.3 (674.3)
+     - 625.6 (477.5)
+     - 582.5 (353.0)
+   * - TT
+     - 547.1 (499.3)
+     - 469.7 (360.6)
+     - 444.4 (275.4)
+   * - FF
+     - 445.6 (407.1)
+     - 386.4 (298.2)
+     - 369.1 (232.1)
+
+The step between the mean group arrivals is about 1,040 ps at SS and 590 ps
+at FF, so most of the loss is the spread of arrivals inside the later groups,
+which grows from group 0 to group 3 and is not yet explained.
+
+.. list-table:: Static IR drop (clean rebuild)
+   :header-rows: 1
+
+   * - workload
+     - power
+     - VDD
+     - VSS
+   * - peak decode
+     - 30.4 mW
+     - 1.54% (10.8 mV)
+     - 1.82% (12.7 mV)
+   * - shift, random fill
+     - 13.1 mW
+     - 0.60% (4.2 mV)
+     - 1.14% (8.0 mV)
+
+The SRAM power in both is the specification's estimate, so both drops are
+estimates too.
