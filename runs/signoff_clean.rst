@@ -110,7 +110,9 @@ and mutants stayed open on its pending row.
 The failing items are in ``signoff/pending`` with these figures. Two of them
 were judged again on this database after changes to the configuration: the
 crossings check with the ring and reset entries passed (8 of 8 items,
-``signoff run --only crossings``).
+``signoff run --only crossings``), and the constrained check passed (26 of
+26 items, ``signoff run --only constrained``) once ``scan_in`` had a
+one-period bound in func and capture instead of a false path.
 
 Own checks
 ----------

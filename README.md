@@ -73,9 +73,6 @@ Open, each in `signoff/pending` with its figure:
 - clock slew at TT: 88.6 ps on 14 of 6,844 register clock pins (limit 60 ps).
 - port skew in func and capture at SS: 54.7 ps on 58 of 419 port registers
   (limit 50 ps), the LLR input registers clocked late.
-- an unbounded clk to ring_clk crossing at chain 0's first flop through the
-  cut `scan_in` input; the constraints now bound it, not yet judged in a
-  whole run.
 - shift group spacing at FF: 386 and 369 ps between groups 1-2 and 2-3
   (own final check; SS and TT pass).
 - mutants: 24 of 30 caught against 26 needed (the six survivors change no
