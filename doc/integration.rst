@@ -68,11 +68,26 @@ Scan
 ----
 
 The block has sixteen scan chains, ``scan_in[c]`` to ``scan_out[c]``, four in
-each of the four shift-clock groups. The block's own delay line clocks the
-groups about 1.0 ns apart at the slow corner and 0.48 ns apart at the fast
-one (twelve HB4xp67 cells a step, estimated on the delay line alone before
-the clock trees), so the tester applies
-``scan_in`` and strobes ``scan_out`` 2.5 ns after the mean shift-clock edge.
-Hold every clock still while ``scan_en`` changes. The chains are not yet
-stitched in the current database; the chain definition file, with the
-inversion of each scan cell, will be a hand-off view of the routed block.
+each of the four shift-clock groups. The block's own delay line, 17 SLVT
+HB4xp67 cells a step, clocks the groups about 1.04 ns apart at the slow corner
+and 0.59 ns apart at the fast one (mean group arrivals after the clock trees, second backend pass),
+so the tester applies ``scan_in`` and strobes ``scan_out`` 2.5 ns after the
+mean shift-clock edge. Hold every clock still while ``scan_en`` changes.
+
+The chain definition file ``tornio_pdec.chains`` is a hand-off view beside the
+routed block. For each chain it gives the ports and the length, and for each
+cell its position from ``scan_in``, whether it holds the complement of the bit
+shifted in (the scan flop has only QN), its master and its instance. A chain
+whose length is odd delivers its data inverted at ``scan_out``. Chain 0 starts
+with the 109 flops on the ring clock.
+
+Views
+-----
+
+``make views`` writes the views for the top level beside the final database:
+a timing model for SS and one for FF (``tornio_pdec_SS.lib``,
+``tornio_pdec_FF.lib``), each from a session that holds only its own corner
+and from the func constraints without the port driver, so that neither a
+corner's delays nor the driver's are counted into the other's arcs; the
+abstract LEF; and the func SDC as the block read it. The GDS, the netlist, the
+DEF and the SPEF are the flow's ``6_final`` files.
