@@ -144,10 +144,9 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
 puts "Slew and capacitance violations: $electrical"
 
 # Repair only what fails: setup in func, hold in both. Slew and capacitance
-# are repaired at global route; here they are only counted, because their
-# fixes resize cells across the block, and the incremental detailed route of
-# this OpenROAD on a routed database reported hundreds of thousands of
-# violations after such a resize.
+# are only counted, because their fixes resize cells across the block, and
+# the incremental detailed route of this OpenROAD on a routed database
+# reported hundreds of thousands of violations after such a resize.
 set repairs {}
 if {[sta::worst_slack_cmd max] < 0 && $pass eq "func"} {
   lappend repairs setup

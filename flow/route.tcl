@@ -38,9 +38,9 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Repair slew, capacitance, setup and hold on the routed parasitics, then
-# route the moved nets again
-repair_design
+# Repair setup and hold on the routed parasitics, then route the moved nets
+# again. repair_design is left out here: on the clean rebuild's tree it
+# stopped with RSZ-3006 (failed to insert a buffer before the loads of a net).
 repair_timing -setup -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental

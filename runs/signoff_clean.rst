@@ -7,9 +7,8 @@ the run that the README's figures come from. The clone followed the main
 line for the stages that changed while it ran, so the flow it ran is this
 commit's except for two later fixes that it did not get:
 
-- synthesis through detailed routing ran at the freeze commit: global route
-  without ``repair_design``, and chains without the delay cells on the ring
-  hop;
+- synthesis through detailed routing ran at the freeze commit: chains
+  without the delay cells on the ring hop;
 - the ECO stage failed twice and was changed on the main line while the
   clone waited at detailed routing. The clone was brought up to date, its
   results were touched to stay newer than the new scripts, and ``make
@@ -180,3 +179,15 @@ which grows from group 0 to group 3 and is not yet explained.
 
 The SRAM power in both is the specification's estimate, so both drops are
 estimates too.
+
+After the run
+-------------
+
+The two fixes that came after the run were tried from its tree, with the
+scripts run one at a time (variant ``p32e``). The second stitch put the five
+delay cells on the ring hop, and clock-tree repair gave the same figures as
+before (3,534 func and 5 shift hold buffers, setup +1.4 ps, hold +18.1 ps).
+Global route then stopped in ``repair_design`` with ``RSZ-3006 Failed to
+insert buffer before loads for net _01135_``, so ``repair_design`` was taken
+out of the global-route stage again, and the slew misses stay open. The
+delay cells on the ring hop have not yet reached a routed run.

@@ -68,8 +68,9 @@ Open, each in `signoff/pending` with its figure:
   clk flop, misses by 56.1 ps at SS, 28.8 ps at TT and 17.9 ps at FF. The
   flow now puts five delay cells on that hop, not yet in a routed run.
 - slew: 113 pins over the limit at SS (worst 593 ps at a scan-out buffer
-  input, limit 320 ps), long wires from chain tails. Global route now runs
-  `repair_design`, not yet in a routed run.
+  input, limit 320 ps), long wires from chain tails. `repair_design` at
+  global route stopped with RSZ-3006 on this tree, so it is not in the flow,
+  and the ECO stage does not repair slew yet.
 - clock slew at TT: 88.6 ps on 14 of 6,844 register clock pins (limit 60 ps).
 - port skew in func and capture at SS: 54.7 ps on 58 of 419 port registers
   (limit 50 ps), the LLR input registers clocked late.
