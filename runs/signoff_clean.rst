@@ -189,5 +189,8 @@ delay cells on the ring hop, and clock-tree repair gave the same figures as
 before (3,534 func and 5 shift hold buffers, setup +1.4 ps, hold +18.1 ps).
 Global route then stopped in ``repair_design`` with ``RSZ-3006 Failed to
 insert buffer before loads for net _01135_``, so ``repair_design`` was taken
-out of the global-route stage again, and the slew misses stay open. The
-delay cells on the ring hop have not yet reached a routed run.
+out of the global-route stage again, and the slew misses stay open. Global
+route without it then passed (setup +1.1 ps, hold +13.2 ps in func after
+repair), and shift mode with the delay cells read +46.6 ps of hold at SS over
+all endpoints on the global-route wires. The delay cells have not yet reached
+a detailed-routed run.
