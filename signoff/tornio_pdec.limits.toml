@@ -68,3 +68,9 @@ max = 2400
 [[goal]]
 figure = "bench_flip_budget_cycles"
 max = 21600
+
+# outline fixed at RTL freeze: die 206.496 x 164.970 um, from 48% utilization
+# of the frozen RTL's cell and macro area at 1.25:1
+[[goal]]
+figure = "die_area_um2"
+max = 34066
