@@ -36,14 +36,19 @@ $(BACKEND_OUT)/4_0_tree.odb: $(BACKEND_OUT)/3_stitch.odb flow/cts.tcl flow/corne
 	STAGE_DB=$< OUTPUT_DB=$@ $(BACKEND_ENV) $(OPENROAD) flow/cts.tcl
 
 # Stitch again along the clock leaves, with new chain and offset files
-$(BACKEND_OUT)/4_0_scan.odb: $(BACKEND_OUT)/4_0_tree.odb flow/stitch.tcl flow/scan_groups.tcl
+$(BACKEND_OUT)/4_0_scan.odb: $(BACKEND_OUT)/4_0_tree.odb flow/stitch.tcl flow/scan_groups.tcl $(SDC_FILES)
 	STAGE_DB=$< OUTPUT_DB=$@ CHAIN_FILE=$(CHAIN_FILE) OFFSETS_FILE=$(OFFSETS_FILE) LEAF_ORDER=1 \
-	  $(OPENROAD) flow/stitch.tcl
+	  $(BACKEND_ENV) $(OPENROAD) flow/stitch.tcl
 
 $(BACKEND_OUT)/4_1_cts.odb: $(BACKEND_OUT)/4_0_scan.odb flow/cts_repair.tcl $(SDC_FILES)
 	STAGE_DB=$< OUTPUT_DB=$@ $(BACKEND_ENV) $(OPENROAD) flow/cts_repair.tcl
 
-$(BACKEND_OUT)/4_cts.odb: $(BACKEND_OUT)/4_1_cts.odb flow/shift_hold.tcl $(SDC_FILES)
+# Balance the ring tree with group 0 in shift and stagger the groups, then
+# repair hold in shift
+$(BACKEND_OUT)/4_2_stagger.odb: $(BACKEND_OUT)/4_1_cts.odb flow/stagger.tcl flow/scan_groups.tcl $(SDC_FILES)
+	STAGE_DB=$< OUTPUT_DB=$@ $(BACKEND_ENV) $(OPENROAD) flow/stagger.tcl
+
+$(BACKEND_OUT)/4_cts.odb: $(BACKEND_OUT)/4_2_stagger.odb flow/shift_hold.tcl $(SDC_FILES)
 	STAGE_DB=$< OUTPUT_DB=$@ $(BACKEND_ENV) $(OPENROAD) flow/shift_hold.tcl
 
 # One report a mode and corner. shift_free is the shift mode with scan_en

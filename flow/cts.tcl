@@ -54,9 +54,51 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Build the trees
+# Build the trees to the clock-tree plan (the specification, section Clocks)
 clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
+  -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+
+# Move each leaf buffer to the middle of its sinks. The tree builder leaves
+# a leaf of a small gated tree at its branch point, which was up to 45 um
+# from its flops and gave them 88 ps of clock slew at TT.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  set sum_x 0
+  set sum_y 0
+  set sinks 0
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set sink [$iterm getInst]
+    if {[string match clkbuf_* [$sink getName]]} {
+      set leaf 0
+      break
+    }
+    lassign [$sink getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr sinks
+  }
+  if {!$leaf || $sinks == 0} {
+    continue
+  }
+  set master [$inst getMaster]
+  set centre_x [expr {$sum_x / $sinks - [$master getWidth] / 2}]
+  set centre_y [expr {$sum_y / $sinks}]
+  lassign [$inst getLocation] x y
+  if {abs($x - $centre_x) + abs($y - $centre_y) > [tornio::dbu 10]} {
+    $inst setLocation $centre_x $centre_y
+    incr moved
+  }
+}
+puts "Moved $moved leaf buffers to the middle of their sinks"
 
 foreach inst $kept {
   $inst setDoNotTouch 1

@@ -189,6 +189,119 @@ foreach gate $gates {
     [[[$gate findITerm CLK] getNet] getName] [gate_lead $gate $flop_mean]]
 }
 
+# Balance the port registers of clk to the mean arrival of its flops. The
+# port budgets count from that mean, and the tree builder leaves registers
+# at the west edge, far from the tree's centre, over 50 ps late at SS. Each
+# one far from the mean moves to a net of its own tree whose driver
+# arrival gives the mean, within reach of it.
+set port_tolerance 25.0
+set port_reach [tornio::dbu 80]
+set clk_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![tornio::ring_clock [[$inst findITerm CLK] getNet]]} {
+    lappend clk_flops [get_pins [$inst getName]/CLK]
+  }
+}
+proc late_mean {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# The cell that a clock net's buffers lead back to
+proc tree_root {net} {
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|CKBUF)} [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+set port_cells [concat \
+  [get_fanout -from [get_ports -filter "direction == input" {llr_* dec_*}] -endpoints_only -only_cells] \
+  [get_fanin -to [get_ports -filter "direction == output" {llr_* dec_*}] -startpoints_only -only_cells]]
+set port_regs {}
+foreach cell $port_cells {
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst ne "NULL" && [string match SDFH* [[$inst getMaster] getName]] && $inst ni $port_regs} {
+    lappend port_regs $inst
+  }
+}
+set clk_mean [late_mean $clk_flops]
+puts [format "%d port registers of clk, mean flop arrival %.1f ps" [llength $port_regs] $clk_mean]
+
+set root_nets [dict create]
+foreach net [$block getNets] {
+  set driver [driver_iterm $net]
+  if {$driver eq "NULL" || ![regexp {^(BUF|CKBUF)} [[[$driver getInst] getMaster] getName]] ||
+      ![regexp {^(clknet|delaynet)_} [$net getName]]} {
+    continue
+  }
+  set inst [$driver getInst]
+  set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+  lassign [$inst getLocation] x y
+  dict lappend root_nets [tree_root $net] [list $net $x $y $arrival]
+}
+
+for {set round 1} {$round <= 2} {incr round} {
+  set moved 0
+  foreach inst $port_regs {
+    set pin [get_pins [$inst getName]/CLK]
+    set error [expr {[get_property $pin arrival_max_rise] - $clk_mean}]
+    if {abs($error) <= $port_tolerance} {
+      continue
+    }
+    set clock_iterm [$inst findITerm CLK]
+    set net [$clock_iterm getNet]
+    set wire [expr {[get_property $pin arrival_max_rise] - [get_property [get_pins [[[driver_iterm $net] getInst] getName]/Y] arrival_max_rise]}]
+    set root [tree_root $net]
+    if {$root eq "" || ![dict exists $root_nets $root]} {
+      continue
+    }
+    lassign [$inst getLocation] reg_x reg_y
+    set choice ""
+    set choice_error [expr {abs($error)}]
+    foreach entry [dict get $root_nets $root] {
+      lassign $entry candidate x y arrival
+      if {abs($x - $reg_x) + abs($y - $reg_y) > $port_reach} {
+        continue
+      }
+      set expected [expr {abs($arrival + $wire - $clk_mean)}]
+      if {$expected < $choice_error} {
+        set choice $candidate
+        set choice_error $expected
+      }
+    }
+    if {$choice ne "" && $choice ne $net} {
+      $clock_iterm disconnect
+      $clock_iterm connect $choice
+      incr moved
+    }
+  }
+  estimate_parasitics -placement
+  set clk_mean [late_mean $clk_flops]
+  set worst 0.0
+  set over 0
+  foreach inst $port_regs {
+    set error [expr {[get_property [get_pins [$inst getName]/CLK] arrival_max_rise] - $clk_mean}]
+    set worst [expr {max($worst, abs($error))}]
+    if {abs($error) > $port_tolerance} {
+      incr over
+    }
+  }
+  puts [format "Port registers, round %d: %d moved, largest error %.1f ps, %d over %.0f ps" \
+    $round $moved $worst $over $port_tolerance]
+}
+
 # Read the constraints again, so the port budgets follow the built tree
 set ::clock_tree_built 1
 read_sdc $func_sdc

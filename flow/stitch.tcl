@@ -35,63 +35,106 @@ if {[llength $stray] > 0} {
 }
 puts "Flops by group: [llength $members(0)] [llength $members(1)] [llength $members(2)] [llength $members(3)], ring [llength $ring_members] in group 0"
 
-# Order each group in a serpentine of horizontal bands. The band height
-# of sqrt(3 A / n) keeps the expected wire per flop near its minimum.
+# Order each chain as a U in a vertical strip of its group. The chain climbs
+# one half of the strip and comes down the other, so both its head and its
+# tail lie at the south edge, where the scan ports are. Strips left of the
+# centre end on their east half, the others on their west half, so every
+# tail faces the ports. Bands of sqrt(3 A / n) keep the wire per flop small.
 lassign [tornio::core_box] core_x0 core_y0 core_x1 core_y1
-set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+set core_height [expr {$core_y1 - $core_y0}]
+set core_centre [tornio::dbu [expr {($core_x0 + $core_x1) / 2}]]
 set row_height 0.27
 
-proc serpentine {flops core_area core_y0 row_height} {
-  set band [expr {max(1, round(sqrt(3.0 * $core_area / [llength $flops]) / $row_height)) * $row_height}]
-  set band_dbu [tornio::dbu $band]
-  set keyed {}
-  foreach flop $flops {
-    lassign $flop inst x y
-    set row [expr {($y - [tornio::dbu $core_y0]) / $band_dbu}]
-    set along [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $along $inst]
-  }
-  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
-}
-
-# Once the clock trees exist, order the leaf nets along the serpentine by
-# their centres, and the flops of each leaf along it too. Neighbours on one
-# leaf share the whole clock path, so their chain hop needs no hold buffer.
-proc leaf_serpentine {flops core_area core_y0 row_height} {
+# Group flops into units: one a flop, or once the clock trees exist, one a
+# clock leaf net. Neighbours on one leaf share the whole clock path, so their
+# chain hop needs no hold buffer.
+proc units {flops leaf_order} {
   set leaves {}
   foreach flop $flops {
     lassign $flop inst x y
-    dict lappend leaves [[[$inst findITerm CLK] getNet] getId] $flop
+    set key [expr {$leaf_order ? [[[$inst findITerm CLK] getNet] getId] : [$inst getId]}]
+    dict lappend leaves $key $flop
   }
-  set band [expr {max(1, round(sqrt(3.0 * $core_area / [dict size $leaves]) / $row_height)) * $row_height}]
-  set band_dbu [tornio::dbu $band]
-  set keyed {}
-  dict for {leaf members} $leaves {
+  set found {}
+  dict for {key members} $leaves {
     set sum_x 0
     set sum_y 0
     foreach flop $members {
-      lassign $flop inst x y
-      incr sum_x $x
-      incr sum_y $y
+      incr sum_x [lindex $flop 1]
+      incr sum_y [lindex $flop 2]
     }
-    set centre_x [expr {$sum_x / [llength $members]}]
-    set centre_y [expr {$sum_y / [llength $members]}]
-    set row [expr {($centre_y - [tornio::dbu $core_y0]) / $band_dbu}]
-    set along [expr {$row % 2 ? -$centre_x : $centre_x}]
+    lappend found [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] $members]
+  }
+  return $found
+}
+
+# Split units into parts of equal flop count, west to east. A unit that
+# straddles a boundary is cut there, so the chains differ by one flop at most.
+proc split_by_x {units parts} {
+  set total 0
+  foreach unit $units {
+    incr total [llength [lindex $unit 2]]
+  }
+  set result [lrepeat $parts {}]
+  set count 0
+  foreach unit [lsort -integer -index 0 $units] {
+    lassign $unit x y members
+    set pieces [dict create]
     foreach flop $members {
-      lassign $flop inst x y
-      lappend keyed [list $row $along $leaf [expr {$row % 2 ? -$x : $x}] $inst]
+      dict lappend pieces [expr {min($parts - 1, $count * $parts / $total)}] $flop
+      incr count
+    }
+    dict for {part piece} $pieces {
+      lset result $part [concat [lindex $result $part] [list [list $x $y $piece]]]
     }
   }
-  set keyed [lsort -integer -index 3 $keyed]
-  set keyed [lsort -integer -index 2 $keyed]
-  set keyed [lsort -integer -index 1 $keyed]
-  set keyed [lsort -integer -index 0 $keyed]
-  return [lmap item $keyed {lindex $item 4}]
+  return $result
+}
+
+# Serpentine over horizontal bands, upwards or downwards
+proc bands {units upward width core_height core_y0 row_height} {
+  set count 0
+  foreach unit $units {
+    incr count [llength [lindex $unit 2]]
+  }
+  if {$count == 0} {
+    return {}
+  }
+  set band [expr {max(1, round(sqrt(3.0 * $width * $core_height / $count) / $row_height)) * $row_height}]
+  set band_dbu [tornio::dbu $band]
+  set keyed {}
+  foreach unit $units {
+    lassign $unit x y members
+    set row [expr {($y - [tornio::dbu $core_y0]) / $band_dbu}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    set inner [lsort -integer -index 1 $members]
+    if {$row % 2} {
+      set inner [lreverse $inner]
+    }
+    lappend keyed [list [expr {$upward ? $row : -$row}] $along $inner]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    foreach flop [lindex $item 2] {
+      lappend ordered [lindex $flop 0]
+    }
+  }
+  return $ordered
+}
+
+proc u_chain {units tail_east core_height core_y0 row_height} {
+  lassign [split_by_x $units 2] west east
+  set xs [lmap unit $units {lindex $unit 0}]
+  set width [expr {max(1.0, [tornio::um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]] / 2)}]
+  if {$tail_east} {
+    return [concat [bands $west 1 $width $core_height $core_y0 $row_height] \
+                   [bands $east 0 $width $core_height $core_y0 $row_height]]
+  }
+  return [concat [bands $east 1 $width $core_height $core_y0 $row_height] \
+                 [bands $west 0 $width $core_height $core_y0 $row_height]]
 }
 
 set leaf_order [expr {[info exists ::env(LEAF_ORDER)] && $::env(LEAF_ORDER)}]
-set order_proc [expr {$leaf_order ? "leaf_serpentine" : "serpentine"}]
 puts "Ordering the chains by [expr {$leaf_order ? {clock leaf and location} : {location}}]"
 
 # Keep a synchronizer's first stage off the last place of a list, swapping it up
@@ -106,28 +149,54 @@ proc sync_off_end {cells} {
   return $cells
 }
 
-# Put the ring-clock flops of group 0 together at the head of its first
-# chain. They are on ring_clk in func, so every chain hop between them and
-# clk flops is a crossing. One segment leaves a single hop, from ring_clk
-# to clk, which the functional constraints bound like the ring data.
-set ring_segment [sync_off_end [$order_proc $ring_members $core_area $core_y0 $row_height]]
+# Keep the ring-clock flops of group 0 together in one segment. They are on
+# ring_clk in func, so every chain hop between them and clk flops is a
+# crossing, and one segment keeps those hops few. Each ring flop stands at
+# the ring node's centre, in its own order along x, so the strips may still
+# cut the segment to balance the chains. In shift the ring tree is balanced
+# with the group-0 tree, so the hops need no delay.
+set ring_units {}
+if {[llength $ring_members] > 0} {
+  set sum_x 0
+  set sum_y 0
+  foreach flop $ring_members {
+    incr sum_x [lindex $flop 1]
+    incr sum_y [lindex $flop 2]
+  }
+  set ring_x [expr {$sum_x / [llength $ring_members]}]
+  set ring_y [expr {$sum_y / [llength $ring_members]}]
+  foreach flop $ring_members {
+    lappend ring_units [list [expr {$ring_x + ([lindex $flop 1] - $ring_x) / 100}] $ring_y [list $flop]]
+  }
+}
+
+# Give each group's strips the chain indices in the order of their scan_out pins
+proc port_order {block indices} {
+  set keyed {}
+  foreach index $indices {
+    set box [[$block findBTerm "scan_out\[$index\]"] getBBox]
+    lappend keyed [list $index [$box xMin]]
+  }
+  return [lmap item [lsort -integer -index 1 $keyed] {lindex $item 0}]
+}
 
 set chains {}
 for {set group 0} {$group < 4} {incr group} {
-  set flops $members($group)
-  set ordered [$order_proc $flops $core_area $core_y0 $row_height]
+  set group_units [units $members($group) $leaf_order]
   if {$group == 0} {
-    set ordered [concat $ring_segment $ordered]
+    set group_units [concat $group_units $ring_units]
   }
-  set count [llength $ordered]
+  set strips [split_by_x $group_units $chains_per_group]
+  set indices [port_order $block [lmap part {0 1 2 3} {expr {$group * $chains_per_group + $part}}]]
+  set count 0
+  foreach strip $strips index $indices {
+    set xs [lmap unit $strip {lindex $unit 0}]
+    set centre [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set ordered [u_chain $strip [expr {$centre < $core_centre}] $core_height $core_y0 $row_height]
+    lappend chains [list $index $group $ordered]
+    incr count [llength $ordered]
+  }
   puts [format "Group %d: %d flops" $group $count]
-
-  # Cut the serpentine into equal chains
-  for {set part 0} {$part < $chains_per_group} {incr part} {
-    set first [expr {$part * $count / $chains_per_group}]
-    set last [expr {($part + 1) * $count / $chains_per_group - 1}]
-    lappend chains [list [expr {$group * $chains_per_group + $part}] $group [lrange $ordered $first $last]]
-  }
 }
 
 # Keep a synchronizer's first stage off every chain tail, because the tail
@@ -176,16 +245,6 @@ proc drop_tie {net} {
 # Stitch each chain from scan_in through SI and QN to scan_out
 set buffer_master [[ord::get_db] findMaster $port_buffer]
 
-# In shift the ring flops take the group-0 tap through the short ring tree,
-# about 300 ps at SS ahead of the group-0 flops, so the one hop from the ring
-# segment to a clk flop missed hold by 33 ps after routing. Once the tree is
-# built, that hop gets five SLVT HB4xp67 cells, about 310 ps at SS.
-set ring_names {}
-foreach flop $ring_members {
-  dict set ring_names [[lindex $flop 0] getName] 1
-}
-set delay_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_SL]
-set ring_hop_cells 5
 set definition {}
 set inversions 0
 foreach chain [lsort -integer -index 0 $chains] {
@@ -214,23 +273,7 @@ foreach chain [lsort -integer -index 0 $chains] {
 
   set lines {}
   set position 0
-  set last_inst ""
   foreach inst $cells {
-    if {$leaf_order && $last_inst ne "" && [dict exists $ring_names [$last_inst getName]] &&
-        ![dict exists $ring_names [$inst getName]]} {
-      lassign [$inst getLocation] x y
-      for {set step 0} {$step < $ring_hop_cells} {incr step} {
-        set cell [odb::dbInst_create $block $delay_master "scan_ring_hop_${index}_$step"]
-        $cell setLocation $x $y
-        $cell setPlacementStatus PLACED
-        [$cell findITerm A] connect $previous
-        set previous [odb::dbNet_create $block "scan_ring_hop_${index}_${step}_out"]
-        [$cell findITerm Y] connect $previous
-        $cell setDoNotTouch 1
-      }
-      puts "Chain $index: $ring_hop_cells delay cells on the hop from the ring segment"
-    }
-    set last_inst $inst
     set si [$inst findITerm SI]
     set old [$si getNet]
     $si disconnect
@@ -301,6 +344,39 @@ puts [format "Chain lengths %d to %d (%.1f%%), %d inverting cells, %d SI pins no
   $shortest $longest [expr {100.0 * ($longest - $shortest) / $shortest}] $inversions $tied]
 if {$tied > 0} {
   error "$tied scan inputs are left unstitched"
+}
+
+# Repair slew, capacitance and fanout on the stitched netlist, at the slow
+# corner. Every net of a dont_touch cell is held as it is during the repair,
+# because a buffer before a dont_touch load stops the resizer (RSZ-3006).
+if {$leaf_order} {
+  source [file join [file dirname [info script]] corners.tcl]
+  set project [file dirname [file dirname [file normalize [info script]]]]
+  tornio::read_corners {{slow SS}}
+  set ::clock_tree_built 1
+  read_sdc $project/constraints/tornio_pdec_func.sdc
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_dont_use $::env(DONT_USE_CELLS)
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held $net
+      }
+    }
+  }
+  puts "Holding [llength $held] nets of dont_touch cells during the repair"
+  estimate_parasitics -placement
+  repair_design
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
 }
 
 # Legalize and connect the supplies
