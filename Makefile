@@ -104,20 +104,22 @@ $(REPORTS)/timing_%.rpt: $(RESULTS)/3_place.odb flow/timing.tcl flow/setup.tcl $
 # Scan stitching, clock trees and global routing
 include flow/backend.mk
 
-# CI: synthesis through global placement at reduced effort, then the checks
-CI_ARGS = VARIANT=ci-p$(P) FUNC_SDC=$(CURDIR)/constraints/tornio_pdec_func.sdc \
+# CI: synthesis through global placement at reduced effort and the chains
+# stitched in placement order, then the checks
+CI_VARIANT = ci-p$(P)
+CI_ARGS = VARIANT=$(CI_VARIANT) FUNC_SDC=$(CURDIR)/constraints/tornio_pdec_func.sdc \
           ORFS_ARGS="GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 SKIP_LAST_GASP=1"
 
-CI_DB = $(FLOW_WORK)/results/asap7/tornio_pdec/ci-p$(P)/3_place.odb
+CI_DB = $(FLOW_WORK)/results/asap7/tornio_pdec/$(CI_VARIANT)/3_stitch.odb
 
 # In shift, OpenSTA passes no clock edge through a clock gate whose SE is held
-# at 1, the macros' clocks are gated off, and the chains are not stitched at
-# placement, so check_setup lists gated D pins and macro inputs as unconstrained.
+# at 1, and the macros' clocks are gated off, so check_setup lists gated D and
+# SI pins, the scan outputs behind them and macro inputs as unconstrained.
 # signoff --early, which times gated flops, judges the shift endpoints instead.
-SHIFT_ENDPOINTS_SKIP = OpenSTA gives flops behind a clock gate with SE held at 1 no clock edge, macro clocks are gated off in shift, and the chains are not stitched yet; signoff --early judges the shift endpoints
+SHIFT_ENDPOINTS_SKIP = OpenSTA gives flops behind a clock gate with SE held at 1 no clock edge, and macro clocks are gated off in shift; signoff --early judges the shift endpoints
 
 ci-flow:
-	@echo "ci-flow: synthesis through global placement (P=$(P))"
+	@echo "ci-flow: synthesis through global placement and scan stitching (P=$(P))"
 	@for sdc in $(MODE_SDCS); do test -f $$sdc || { echo "FAIL: missing $$sdc"; exit 1; }; done
 	$(MAKE) $(CI_ARGS) $(CI_DB)
 	@status=0; \
@@ -219,7 +221,7 @@ mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(THREADS) --out $(SIGNOFF_OUT)/mutants
 
 early: $(CI_DB)
-	signoff run $(SIGNOFF_CONFIG) --early $(CI_DB) --out $(SIGNOFF_OUT)/early
+	signoff run $(SIGNOFF_CONFIG) --early $(CI_DB) -D variant=$(CI_VARIANT) --out $(SIGNOFF_OUT)/early
 
 checks: $(CI_DB)
 	DB=$(CI_DB) $(OPENROAD) checks/floorplan.tcl

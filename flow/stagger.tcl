@@ -105,23 +105,30 @@ proc spacing {arrivals group} {
 proc add_delay {block mux count label} {
   set master [[ord::get_db] findMaster $::delay_master]
   set input [$mux findITerm B1]
-  set net [$input getNet]
+  set tap [$input getNet]
+  set kept [list [$mux isDoNotTouch] [$tap isDoNotTouch]]
+  $mux setDoNotTouch 0
+  $tap setDoNotTouch 0
   $input disconnect
   lassign [$mux getLocation] x y
+  set net $tap
+  set cells {}
   for {set step 0} {$step < $count} {incr step} {
     set name "shift_${label}_delay_$step"
-    while {[$block findInst $name] ne "NULL"} {
-      append name _
-    }
     set cell [odb::dbInst_create $block $master $name]
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
-    $cell setDoNotTouch 1
     [$cell findITerm A] connect $net
     set net [odb::dbNet_create $block "${name}_out"]
     [$cell findITerm Y] connect $net
+    lappend cells $cell
   }
   $input connect $net
+  foreach cell $cells {
+    $cell setDoNotTouch 1
+  }
+  $mux setDoNotTouch [lindex $kept 0]
+  $tap setDoNotTouch [lindex $kept 1]
 }
 
 puts "Shift arrivals at FF, nominal, before the stagger"

@@ -305,8 +305,20 @@ foreach chain [lsort -integer -index 0 $chains] {
   if {$out_buffer eq "NULL"} {
     foreach iterm [$out_net getITerms] {
       set inst [$iterm getInst]
-      if {[string match TIE* [[$inst getMaster] getName]]} {
+      set master [[$inst getMaster] getName]
+
+      # Remove a buffer that a tie drives, and then its tie. Placement without
+      # timing, as in CI, keeps the synthesis buffer between tie and port.
+      set tied_buffer 0
+      if {[string match BUF* $master] && [set buffer_input [[$inst findITerm A] getNet]] ne "NULL"} {
+        lassign [tornio::driver_of $buffer_input] kind driver
+        set tied_buffer [expr {$kind eq "iterm" && [string match TIE* [[[$driver getInst] getMaster] getName]]}]
+      }
+      if {[string match TIE* $master]} {
         odb::dbInst_destroy $inst
+      } elseif {$tied_buffer} {
+        odb::dbInst_destroy $inst
+        drop_tie $buffer_input
       } else {
         error "scan_out\[$index\] is driven by [tornio::plain [$inst getName]], not a tie cell"
       }
