@@ -275,22 +275,84 @@ partial sums are updated:
 B[6] to B[9] hold 64, 128, 256 and 512 bits. A g at stage s reads its partial
 sum from B[s - 1], 64 bits for each output word.
 
-Cycle budget
-~~~~~~~~~~~~
+Cycle count
+~~~~~~~~~~~
 
-At N = 1,024 and P = 64 the lower tree takes 16 x 94 = 1,504 cycles. The
-upper operations write 64 words, two cycles each, plus their loop latency at
-about 30 node visits, so a first attempt takes about 1,750 cycles against the
-2,400 allowed. A flip attempt resumes at block b and needs at most b cycles of
-partial-sum replay, which keeps every attempt under 2,400 cycles and a
-codeword that spends its budget under 21,600.
+The design is built at P = 32, which the first synthesis chose (51,522 cells
+against 56,166 at P = 64). Each bank word then takes two array passes, so a
+new word starts every three cycles and the loop from bank read to write-back
+takes five cycles instead of four. The decoder waits for nothing but the
+steps below, so the cycle of every step of a codeword, and of its first
+output beat, follows from the profile (N = 2^n and the frozen mask) and the
+flip sets of its attempts alone. The reference model computes it
+(``schedule`` in ``model/pdec_model.py``), and the test vectors carry the
+result.
 
-At P = 32 each bank word takes two array passes, so a new word starts every
-three cycles and the loop from bank read to write-back takes five cycles
-instead of four. The design is built at P = 32, which the first synthesis
-chose (51,522 cells against 56,166 at P = 64). The block testbench measures
-1,829 cycles per first-pass codeword and 12,481 per codeword that spends its
-budget at N = 1,024, against 1,765 and 12,097 at P = 64.
+Cycles are cycles of ``clk``. A beat is taken in the cycle in which its valid
+and ready are both high, and an output changes at the start of the cycle
+named. With tz(x) the number of trailing zeros of x:
+
+1. Start. The decoder decodes one codeword at a time, and starts one only
+   when the output of the one before it is done. It starts a codeword in
+   cycle C = max(B, T) + 4, where B is the cycle in which the codeword's last
+   LLR beat is taken and T the cycle in which the last output beat of the
+   codeword before it is taken (no T for the first codeword after a core
+   reset).
+2. Attempts. The first attempt starts in cycle A = C + 1 and starts block 0
+   in A + 1. A flip attempt starting in cycle A and resuming at block r reads
+   its checkpoint in A + 1, replays blocks 0 to r - 1 in the next r cycles,
+   waits for the checkpoint to load and starts block r in A + 5 + max(r, 2).
+3. Blocks. A block t that starts in cycle S spends u = 3 x 2^m + 2m - 2 cycles
+   on its upper operations, where m = n - 6 for block 0 and m = 1 + tz(t)
+   otherwise: an operation that writes W words takes 3W + 2 cycles, and 6 at
+   stage 7. The lower tree then runs from S + 1 + u for 94 cycles, and issues
+   leaf operation k in cycle S + 1 + u + o(k), with o(0) = 5 and
+   o(k) = o(k - 1) + 2 + tz(k), so o(31) = 93. The next block starts in
+   S + 96 + u.
+4. Check. Let L be the cycle of the attempt's last leaf operation (leaf 31
+   of block N/64 - 1). The attempt's check ends in cycle
+   X = max(L + 5, Ls, Lw), where:
+
+   - Ls is the sorter's end. The candidates of a leaf operation issued in
+     cycle l enter the queue in l + 5: in the first attempt every
+     information bit of the leaf is a candidate, in a single-flip attempt
+     {i} every information bit after i, and in a pair attempt none. The
+     sorter takes one candidate a cycle in order of arrival, and Ls is two
+     cycles after it takes the attempt's last one, or L + 4 if there is
+     none.
+   - Lw is the end of the decision-memory writes. The first attempt asks for
+     a checkpoint write in cycle S + 1 of each block and a block-bits write
+     in S + 96 + u, the cycle after the block. Every attempt asks for a
+     packed-word write in l + 2 when the leaf operation issued in l
+     completes a word of 64 information bits, and in L + 3 when its
+     information count then ends off a word boundary or is 0. A request made
+     in cycle c is pending from c + 1. In every cycle the memory serves one
+     pending request, a packed word first, then block bits, then a
+     checkpoint, and Lw is two cycles after it serves the last one.
+
+5. Next attempt. When the attempt passes or is the ninth, the decoder
+   finishes in cycle F = X + 1. Otherwise it selects the next entry of the
+   flip list in E = X + 1, or after a single-flip attempt in E = X + 4 + q,
+   when q = min(16, its pair candidates) entries have been merged, one a
+   cycle. The next attempt starts in A = E + 1, or, when no untried entry is
+   left, the decoder finishes in F = E + 1.
+6. Output. ``dec_crc_ok`` and ``dec_attempts`` take the codeword's values in
+   F + 2 and keep them until the next codeword's (they are 0 after a core
+   reset). The first output beat is offered in F + 5, and each further beat
+   in the cycle after the one before it is taken.
+
+At N = 1,024 a first attempt that passes offers its first beat 1,818 cycles
+after C. With ``dec_ready`` held high the last beat follows (beats - 1)
+cycles later and the next codeword starts 4 cycles after that, so
+back-to-back codewords leave every (first beat - C) + beats + 3 cycles:
+1,818 + 8 + 3 = 1,829 for profile 7 when they pass at once, against the
+2,400 allowed. The first attempt takes at most 1,813 cycles from its start to
+that of the next attempt, and a flip attempt at most 1,838 (one that resumes
+at block 0 and merges 16 pairs), so a codeword that spends its
+budget offers its first beat at most 1 + 1,813 + 7 x 1,838 + 1,823 = 16,503
+cycles after C, against the 21,600 allowed. The workload vectors leave at
+most every 12,481 cycles. At P = 64 the block testbench measured 1,765 and
+12,097 cycles for the same codewords.
 
 Memory maps
 ~~~~~~~~~~~
@@ -375,6 +437,10 @@ adds their penalties to the running sum in order and passes each candidate
 through a four-entry queue to the sorter, which inserts one entry a cycle:
 it compares the new metric against all 16 entries and shifts in one cycle.
 The sequencer stalls leaf operations while the queue cannot take two more.
+That never happens: leaf operations are issued at most every second cycle,
+so at most two leaf operations' candidates (four) are on their way to the
+queue and the queue holds at most two. The cycle count (see Cycle count)
+has no stall.
 At the end of a failed single-flip attempt the pair list is merged into the
 flip list, one entry a cycle.
 

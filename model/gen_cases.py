@@ -30,9 +30,15 @@ PROFILES = [
 # the pairs of one single flip fill most of it (K = 12). With K below the CRC width there is no
 # payload, and only the all-zero word passes. With so few information bits plain SC rarely
 # fails at the usual operating points, hence the much lower Es/N0.
+#
+# The third profile has K = 64 with the last two bits frozen as well, so the information bits end
+# before the last leaf operation and fill exactly one word. A pair attempt then leaves nothing for
+# the sorter or the decision memory to finish, and its check ends at the fixed minimum wait
+# (specification, section Cycle count). The optional fifth field freezes that many bits at the end.
 SPARSE_PROFILES = [
     (128, 0, 3, -18.0),
     (128, 0, 12, -10.0),
+    (128, 0, 64, -2.5, 2),
 ]
 
 # Quantize at 2 LSB per unit LLR. At the operating points the mean channel LLR is then 2.5 to 10 LSB
@@ -43,9 +49,13 @@ TRIAL_LIMIT = 3000
 
 def build_profiles(table=PROFILES):
     profiles = []
-    for index, (size, crc_select, info_count, _) in enumerate(table):
+    for index, entry in enumerate(table):
+        size, crc_select, info_count = entry[:3]
+        tail = entry[4] if len(entry) > 4 else 0
         register = (size.bit_length() - 8) | crc_select << 4
-        profiles.append(model.Profile(index, register, model.frozen_mask(size, info_count)))
+        frozen = model.frozen_mask(size, info_count + tail)
+        frozen[size - tail:] = [True] * tail
+        profiles.append(model.Profile(index, register, frozen))
     return profiles
 
 
@@ -116,6 +126,9 @@ WANTED = {
                        lambda o, i: not o.crc_ok and len(o.attempts) < 9 and len(o.attempts[-1].flips) == 1),
     "used_up_pair": ("flip list runs out after a pair flip",
                      lambda o, i: not o.crc_ok and len(o.attempts) < 9 and len(o.attempts[-1].flips) == 2),
+    "short_check": ("a pair attempt whose check ends at the minimum wait",
+                    lambda o, i: correct(o, i) and any(len(a.flips) == 2 and max(a.sorter_end, a.writes_end)
+                                                       < a.last_leaf + 5 for a in o.attempts)),
 }
 
 # file name, seed, profile table, records as (profile, Es/N0 offset in dB, wanted outcome)
@@ -139,7 +152,8 @@ FILES = [
       (7, 0.0, "flip"), (0, -1.0, "fail"), (2, 1.0, "first"), (6, -0.5, "flip"),
       (5, -1.0, "fail"), (1, 0.0, "first"), (4, 0.0, "first"), (3, -1.0, "fail")]),
     ("sparse.memh", 121, SPARSE_PROFILES,
-     [(1, 0.0, "ninth"), (0, 0.0, "used_up_single"), (0, 0.0, "used_up_pair"), (1, 0.0, "flip")]),
+     [(1, 0.0, "ninth"), (0, 0.0, "used_up_single"), (0, 0.0, "used_up_pair"), (1, 0.0, "flip"),
+      (2, 0.0, "short_check")]),
 ]
 
 
@@ -149,7 +163,8 @@ def find_record(rng, profile, esn0, wanted):
         llrs, info = transmit(rng, profile, esn0)
         outcome = model.decode(llrs, profile.frozen, profile.crc_select)
         if test(outcome, info):
-            record = model.Record(profile.index, llrs, len(outcome.attempts), outcome.crc_ok, outcome.words)
+            record = model.Record(profile.index, llrs, len(outcome.attempts), outcome.crc_ok, outcome.words,
+                                  outcome.cycles)
             return record, outcome, trial
     raise RuntimeError("no codeword for '%s' on profile %d in %d trials" % (wanted, profile.index, TRIAL_LIMIT))
 
@@ -164,12 +179,15 @@ def header(name, seed, profiles, table, notes):
              "// Channel: BPSK over AWGN, LLR = round(%d * 2y / sigma^2) clipped to -32..31." % LLR_SCALE,
              "//",
              "// profile  N     CRC      K    payload  rate  Es/N0 (dB)  PROFILE"]
-    for profile, (size, crc_select, info_count, esn0) in zip(profiles, table):
+    for profile, entry in zip(profiles, table):
+        size, crc_select, info_count, esn0 = entry[:4]
         width = model.CRC_POLY[crc_select][0]
         lines.append("// %-8d %-5d %-8s %-4d %-8d %.2f  %-11.1f 0x%02x" % (
             profile.index, size, "CRC-24C" if crc_select else "CRC-11", info_count,
             max(0, info_count - width), info_count / size, esn0, profile.register))
-    lines += ["//", "// record  profile  Es/N0  attempts  crc_ok  exercises; flip sets tried in order"]
+    lines += ["//", "// cycles: clk cycles from the start of the codeword to its first output beat (specification,",
+              "// section Cycle count), in bits 31:16 of the status word", "//",
+              "// record  profile  Es/N0  attempts  crc_ok  cycles  exercises; flip sets tried in order"]
     lines += notes
     lines.append("//")
     return lines
@@ -187,8 +205,8 @@ def generate(name, seed, table, slots):
         records.append(record)
         print("  %s record %d: profile %d, %s, %d trials, %.1f s" % (
             name, number, index, wanted, trials, time.time() - start), flush=True)
-        notes.append("// %-7d %-8d %-6.1f %-9d %-7d %s; %s" % (
-            number, index, esn0, record.attempts, record.crc_ok, WANTED[wanted][0],
+        notes.append("// %-7d %-8d %-6.1f %-9d %-7d %-7d %s; %s" % (
+            number, index, esn0, record.attempts, record.crc_ok, record.cycles, WANTED[wanted][0],
             " ".join(flip_name(a.flips) for a in outcome.attempts)))
 
     words = [model.MAGIC, len(profiles), len(records)]

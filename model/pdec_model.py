@@ -148,6 +148,11 @@ class Attempt:
     crc: int = 0
     passed: bool = False
     start_count: int = 0
+    start_cycle: int = 0
+    last_leaf: int = 0
+    sorter_end: int = 0
+    writes_end: int = 0
+    check_cycle: int = 0
     words: list = field(default_factory=list)
     leaves: dict = field(default_factory=dict)
     bits: dict = field(default_factory=dict)
@@ -162,6 +167,7 @@ class Outcome:
     words: list
     crc_ok: bool
     attempts: list
+    cycles: int = 0
 
 
 class ModelError(Exception):
@@ -216,7 +222,7 @@ class BlockDecoder:
             entry.tried = True
 
         chosen = attempt if attempt.passed else attempts[0]
-        return Outcome(chosen.words, attempt.passed, attempts)
+        return Outcome(chosen.words, attempt.passed, attempts, schedule(self.frozen, attempts))
 
     def run_attempt(self, flips, base_metric):
         attempt = Attempt(flips, min(flips) // BLOCK if flips else 0)
@@ -396,6 +402,108 @@ def decode(llrs, frozen, crc_select, check=True):
     return BlockDecoder(frozen, crc_select).decode(llrs, check)
 
 
+# Cycle schedule at P = 32 (specification, section Cycle count). Cycles count from the one in
+# which the decoder starts the codeword, cycle 0.
+
+def trailing_zeros(value):
+    return (value & -value).bit_length() - 1
+
+
+def upper_cycles(m):
+    """Upper operations at stages 6 + m down to 7: 3W + 2 cycles for W output words, 6 at stage 7."""
+    return 3 * 2 ** m + 2 * m - 2
+
+
+# issue cycle of leaf operation k, from the first cycle of the lower tree
+LEAF_ISSUE = [5]
+for _k in range(1, 32):
+    LEAF_ISSUE.append(LEAF_ISSUE[-1] + 2 + trailing_zeros(_k))
+LOWER_CYCLES = LEAF_ISSUE[-1] + 1
+
+
+def sorter_idle(arrivals, last_leaf):
+    """First cycle of an idle sorter after the attempt's last leaf operation."""
+    idle = last_leaf + 4
+    taken = None
+    for cycle in arrivals:
+        taken = cycle if taken is None else max(cycle, taken + 1)
+    return idle if taken is None else max(idle, taken + 2)
+
+
+def writes_idle(requests):
+    """First cycle after the last request with no decision-memory write pending or under way."""
+    order = ("pack", "bits", "checkpoint")
+    made = {}
+    for cycle, kind in requests:
+        made.setdefault(cycle, set()).add(kind)
+    last = max(made, default=0)
+    cycle = min(made, default=0)
+    pending = set()
+    writing = False
+    while pending or writing or cycle <= last:
+        chosen = next((kind for kind in order if kind in pending), None)
+        writing = bool(pending)
+        pending = (pending - {chosen}) | made.get(cycle, set())
+        cycle += 1
+    return cycle
+
+
+def attempt_schedule(frozen, attempt, start):
+    """Cycle in which an attempt that starts in cycle start ends its check, and its pair-list size."""
+    size = len(frozen)
+    blocks = size // BLOCK
+    flips = attempt.flips
+    first = not flips
+    resume = attempt.resume
+    block_start = start + 1 if first else start + 5 + max(resume, 2)
+    count = attempt.start_count
+    arrivals, requests = [], []
+    pairs = 0
+    for block in range(resume, blocks):
+        m = size.bit_length() - 7 if block == 0 else 1 + trailing_zeros(block)
+        lower = block_start + 1 + upper_cycles(m)
+        if first:
+            requests.append((block_start + 1, "checkpoint"))
+        for k in range(32):
+            issue = lower + LEAF_ISSUE[k]
+            before = count
+            for position in (block * BLOCK + 2 * k, block * BLOCK + 2 * k + 1):
+                if frozen[position]:
+                    continue
+                count += 1
+                if first or (len(flips) == 1 and position > flips[0]):
+                    arrivals.append(issue + 5)
+                    pairs += len(flips)
+            if count // 64 > before // 64:
+                requests.append((issue + 2, "pack"))
+        block_end = lower + LOWER_CYCLES
+        if first:
+            requests.append((block_end + 1, "bits"))
+        block_start = block_end + 1
+    last_leaf = block_end - 1
+    if count % 64 or count == 0:
+        requests.append((last_leaf + 3, "pack"))
+    attempt.last_leaf = last_leaf
+    attempt.sorter_end = sorter_idle(arrivals, last_leaf)
+    attempt.writes_end = writes_idle(requests)
+    check = max(last_leaf + 5, attempt.sorter_end, attempt.writes_end)
+    return check, min(LIST_SIZE, pairs)
+
+
+def schedule(frozen, attempts):
+    """Cycles from the start of a codeword to the one in which its first output beat is offered."""
+    start = 1
+    for number, attempt in enumerate(attempts, 1):
+        attempt.start_cycle = start
+        attempt.check_cycle, pairs = attempt_schedule(frozen, attempt, start)
+        if attempt.passed or number == MAX_ATTEMPTS:
+            finish = attempt.check_cycle + 1
+            break
+        select = attempt.check_cycle + 1 + (3 + pairs if len(attempt.flips) == 1 else 0)
+        start = finish = select + 1
+    return finish + 5
+
+
 # Test-vector files
 
 @dataclass
@@ -424,10 +532,11 @@ class Record:
     attempts: int
     crc_ok: bool
     words: list
+    cycles: int = 0
 
 
-def status_word(attempts, crc_ok):
-    return attempts | int(crc_ok) << 8
+def status_word(attempts, crc_ok, cycles):
+    return attempts | int(crc_ok) << 8 | cycles << 16
 
 
 def profile_words(profile):
@@ -440,7 +549,7 @@ def profile_words(profile):
 
 def record_words(profile, record):
     beats = max(1, -(-profile.info_count // 64))
-    words = [profile.index, profile.size // 32, beats, status_word(record.attempts, record.crc_ok)]
+    words = [profile.index, profile.size // 32, beats, status_word(record.attempts, record.crc_ok, record.cycles)]
     for m in range(32):
         beat = 0
         if m < profile.size // 32:
@@ -494,7 +603,7 @@ def read_cases(path):
                 value = beat >> (6 * k) & 0x3F
                 llrs.append(value - 64 if value & 0x20 else value)
         data = [chunk[196 + 2 * w] | chunk[197 + 2 * w] << 32 for w in range(chunk[2])]
-        records.append(Record(chunk[0], llrs, chunk[3] & 0xF, bool(chunk[3] >> 8 & 1), data))
+        records.append(Record(chunk[0], llrs, chunk[3] & 0xF, bool(chunk[3] >> 8 & 1), data, chunk[3] >> 16))
     return profiles, records
 
 
@@ -515,6 +624,8 @@ def print_trace(profile, record, show_stage6=False):
         print("attempt %d: flips {%s}, resume block %d, count %d at resume, CRC %0*x, %s" % (
             number, ", ".join(map(str, attempt.flips)), attempt.resume, attempt.start_count,
             (width + 3) // 4, attempt.crc, "pass" if attempt.passed else "fail"))
+        print("  starts in cycle %d, last leaf in %d, sorter done in %d, writes done in %d, check ends in %d" % (
+            attempt.start_cycle, attempt.last_leaf, attempt.sorter_end, attempt.writes_end, attempt.check_cycle))
         for block in sorted(attempt.stage6):
             start = block * BLOCK
             if show_stage6:
@@ -531,11 +642,11 @@ def print_trace(profile, record, show_stage6=False):
 
     print()
     match = (len(outcome.attempts) == record.attempts and outcome.crc_ok == record.crc_ok
-             and outcome.words == record.words)
-    print("result: attempts %d, crc_ok %d, data %s" % (len(outcome.attempts), outcome.crc_ok,
-                                                       " ".join("%016x" % w for w in outcome.words)))
-    print("record: attempts %d, crc_ok %d, %s" % (record.attempts, record.crc_ok,
-                                                  "match" if match else "MISMATCH"))
+             and outcome.words == record.words and outcome.cycles == record.cycles)
+    print("result: attempts %d, crc_ok %d, first beat in cycle %d, data %s" % (
+        len(outcome.attempts), outcome.crc_ok, outcome.cycles, " ".join("%016x" % w for w in outcome.words)))
+    print("record: attempts %d, crc_ok %d, cycles %d, %s" % (record.attempts, record.crc_ok, record.cycles,
+                                                             "match" if match else "MISMATCH"))
     return match
 
 
@@ -545,9 +656,11 @@ def check_file(path):
     for number, record in enumerate(records):
         profile = profiles[record.profile]
         outcome = decode(record.llrs, profile.frozen, profile.crc_select)
-        if (len(outcome.attempts), outcome.crc_ok, outcome.words) != (record.attempts, record.crc_ok, record.words):
-            print("%s record %d: model gives attempts %d crc_ok %d, file has attempts %d crc_ok %d or other data"
-                  % (path, number, len(outcome.attempts), outcome.crc_ok, record.attempts, record.crc_ok))
+        if ((len(outcome.attempts), outcome.crc_ok, outcome.words, outcome.cycles)
+                != (record.attempts, record.crc_ok, record.words, record.cycles)):
+            print("%s record %d: model gives attempts %d crc_ok %d cycles %d, file has attempts %d crc_ok %d "
+                  "cycles %d or other data" % (path, number, len(outcome.attempts), outcome.crc_ok, outcome.cycles,
+                                               record.attempts, record.crc_ok, record.cycles))
             failed += 1
     print("%s: %d records, %d mismatched" % (path, len(records), failed))
     return failed == 0

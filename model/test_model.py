@@ -211,6 +211,56 @@ def test_stale_state_is_caught():
     return problems
 
 
+# Cycle schedule
+
+def test_schedule():
+    problems = []
+
+    # upper operations: 3W + 2 cycles for an operation that writes W words, 6 at stage 7
+    for m in range(1, 5):
+        walked = 6 + sum(3 * 2 ** (s - 7) + 2 for s in range(8, 7 + m))
+        if model.upper_cycles(m) != walked:
+            problems.append("upper operations over %d stages take %d cycles, walked %d" % (m, model.upper_cycles(m), walked))
+
+    # lower tree: one operation a cycle, walking the 64-bit block depth first
+    issue = []
+    def visit(stage):
+        if stage == 1:
+            issue.append(cycles[0])
+            cycles[0] += 1
+            return
+        for _ in range(2):
+            cycles[0] += 1
+            visit(stage - 1)
+    cycles = [0]
+    cycles[0] += 1
+    visit(5)
+    cycles[0] += 1
+    visit(5)
+    if issue != model.LEAF_ISSUE or cycles[0] != model.LOWER_CYCLES or model.LOWER_CYCLES != 94:
+        problems.append("leaf issue cycles %s, %d lower-tree cycles" % (model.LEAF_ISSUE[:6], cycles[0]))
+
+    # a first-pass codeword of profile 7 and the bounds in the specification's section Cycle count
+    profile = gen_cases.build_profiles()[7]
+    outcome = model.decode([31] * 1024, profile.frozen, profile.crc_select)
+    if outcome.cycles != 1818 or len(outcome.attempts) != 1:
+        problems.append("first-pass codeword of profile 7 gives its first beat in cycle %d" % outcome.cycles)
+    frozen = [False] * 1024
+    first = model.Attempt((), 0)
+    check, _ = model.attempt_schedule(frozen, first, 0)
+    lengths = []
+    for resume in range(16):
+        for flips in [(64 * resume,), (64 * resume, 64 * resume + 1)]:
+            attempt = model.Attempt(flips, resume, start_count=64 * resume)
+            end, pairs = model.attempt_schedule(frozen, attempt, 0)
+            lengths.append(end + 2 + (3 + pairs if len(flips) == 1 else 0))
+    attempt = model.Attempt((0,), 0)
+    last, _ = model.attempt_schedule(frozen, attempt, 0)
+    if (check + 2, max(lengths), last + 6) != (1813, 1838, 1823):
+        problems.append("attempt bounds %d, %d and %d cycles" % (check + 2, max(lengths), last + 6))
+    return problems
+
+
 # Test vectors
 
 def test_cases_current():
@@ -234,7 +284,7 @@ def test_cases_current():
 def test_cases_decode():
     problems = []
     counts = {"basic.memh": (24, 8), "flips.memh": (13, 8), "workload.memh": (6, 8), "first_pass.memh": (8, 8),
-              "mixed.memh": (16, 8), "sparse.memh": (4, 2)}
+              "mixed.memh": (16, 8), "sparse.memh": (5, 3)}
     for name, (expected, profile_count) in counts.items():
         path = ROOT / "tests" / "cases" / name
         profiles, records = model.read_cases(path)
@@ -245,11 +295,11 @@ def test_cases_decode():
         for number, record in enumerate(records):
             profile = profiles[record.profile]
             outcome = model.decode(record.llrs, profile.frozen, profile.crc_select)
-            got = (len(outcome.attempts), outcome.crc_ok, outcome.words)
-            if got != (record.attempts, record.crc_ok, record.words):
-                problems.append("%s record %d: model gives %s" % (name, number, got[:2]))
+            got = (len(outcome.attempts), outcome.crc_ok, outcome.words, outcome.cycles)
+            if got != (record.attempts, record.crc_ok, record.words, record.cycles):
+                problems.append("%s record %d: model gives %s" % (name, number, got[:2] + got[3:]))
             if model.record_words(profile, record) != model.record_words(profile, model.Record(
-                    record.profile, record.llrs, got[0], got[1], got[2])):
+                    record.profile, record.llrs, *got)):
                 problems.append("%s record %d does not round-trip" % (name, number))
 
     # check the required outcomes of the flip cases
@@ -269,6 +319,9 @@ def test_cases_decode():
     if used_up != {1, 2} or not any(o.crc_ok and len(o.attempts) == 9 for o in outcomes):
         problems.append("sparse.memh: flip lists run out after %s flips, ninth pass %s"
                         % (sorted(used_up), any(o.crc_ok and len(o.attempts) == 9 for o in outcomes)))
+    if not any(len(a.flips) == 2 and max(a.sorter_end, a.writes_end) < a.last_leaf + 5
+               for o in outcomes for a in o.attempts):
+        problems.append("sparse.memh: no pair attempt whose check ends at the minimum wait")
     _, records = model.read_cases(ROOT / "tests" / "cases" / "workload.memh")
     if any(r.attempts != 9 or r.profile != 7 for r in records):
         problems.append("workload.memh holds a codeword that does not spend the flip budget")
@@ -283,6 +336,7 @@ def main():
     run("flip list order", test_list_order)
     run("resumed attempts equal decodes from scratch", test_resume)
     run("resume check catches a decoder without replay", test_stale_state_is_caught)
+    run("cycle schedule against its parts and the specification's figures", test_schedule)
     run("tests/cases decode to their expected results", test_cases_decode)
     run("tests/cases are up to date", test_cases_current)
     passed = sum(results)

@@ -194,6 +194,11 @@ module tornio_pdec_tb;
     return vec[cw_base(c) + 3][8];
   endfunction
 
+  // clk cycles from the start of the codeword to the cycle in which its first output beat is offered
+  function automatic int cw_cycles(int c);
+    return int'(vec[cw_base(c) + 3][31:16]);
+  endfunction
+
   function automatic logic [191:0] cw_llr(int c, int m);
     logic [191:0] data;
     for (int q = 0; q < 6; q++) data[32*q+:32] = vec[cw_base(c) + 4 + 6 * m + q];
@@ -257,6 +262,8 @@ module tornio_pdec_tb;
       if (cw_beats(c) != size_of(prof_value[p]) / 32 || cw_out_beats(c) != out_beats ||
           cw_attempts(c) < 1 || cw_attempts(c) > 9)
         fail($sformatf("%s: codeword %0d disagrees with its profile", path, c));
+      if (cw_cycles(c) == 0)
+        fail($sformatf("%s: codeword %0d carries no decode cycle count", path, c));
     end
     note($sformatf("loaded %s, %0d profiles and %0d codewords", name, np, nc));
   endtask
@@ -279,6 +286,18 @@ module tornio_pdec_tb;
   int exp_fail_count = 0;
   int exp_flip_count = 0;
   int last_cycles[$];
+
+  // Decode schedule, from the specification's section Cycle count: a codeword starts 4 cycles after
+  // both its last LLR beat and the previous codeword's last output beat were taken, and its first
+  // beat follows cw_cycles later. The vectors carry that count, from the reference model.
+  int expb[$];
+  int llr_last_cycle = 0;
+  int out_last_cycle = -1;
+  bit beat0_seen = 0;
+  int schedule_offset = 0;
+  int timed = 0;
+  logic [4:0] status_seen[0:7];
+  logic [4:0] prev_status = '0;
   bit mon_on = 0;
   int ready_mode = READY_HIGH;
   int ready_credit = 0;
@@ -298,6 +317,10 @@ module tornio_pdec_tb;
     core_epoch++;
     expq.delete();
     expseq.delete();
+    expb.delete();
+    out_last_cycle = -1;
+    beat0_seen = 0;
+    prev_status = '0;
     out_beat = 0;
     hold_pending = 0;
     exp_cw_count = 0;
@@ -314,6 +337,7 @@ module tornio_pdec_tb;
 
   function automatic void push_expected(int c);
     expq.push_back(c);
+    expb.push_back(llr_last_cycle);
     expseq.push_back(push_count);
     push_count++;
   endfunction
@@ -356,6 +380,10 @@ module tornio_pdec_tb;
     if (last) begin
       expq.pop_front();
       expseq.pop_front();
+      expb.pop_front();
+      out_last_cycle = cycle;
+      beat0_seen = 0;
+      prev_status = {cw_crc_ok(c), 4'(cw_attempts(c))};
       out_beat = 0;
       cw_done++;
       exp_cw_count++;
@@ -363,6 +391,25 @@ module tornio_pdec_tb;
       exp_flip_count += cw_attempts(c) - 1;
       last_cycles.push_back(cycle);
     end
+  endfunction
+
+  // The first beat of the head codeword is offered in this cycle: compare with the schedule.
+  function automatic void check_schedule();
+    int c = expq[0];
+    int start = expb[0] + 4;
+    int expected;
+    logic [4:0] status = {cw_crc_ok(c), 4'(cw_attempts(c))};
+    if (out_last_cycle >= 0 && out_last_cycle + 4 > start) start = out_last_cycle + 4;
+    expected = start + cw_cycles(c) + schedule_offset;
+    if (cycle != expected)
+      fail($sformatf("codeword %0d (%s record %0d): first output beat in cycle %0d, %0d cycles after its start; the schedule gives %0d",
+                     expseq[0], case_name, c, cycle, cycle - start, expected - start));
+    for (int k = 1; k <= 4; k++)
+      if (status_seen[(cycle - k + 8) % 8] !== (k == 4 ? prev_status : status))
+        fail($sformatf("codeword %0d (%s record %0d): dec_crc_ok and dec_attempts read %0b %0d %0d cycles before the first beat, expected %0b %0d",
+                       expseq[0], case_name, c, status_seen[(cycle - k + 8) % 8][4], status_seen[(cycle - k + 8) % 8][3:0], k,
+                       k == 4 ? prev_status[4] : status[4], k == 4 ? prev_status[3:0] : status[3:0]));
+    timed++;
   endfunction
 
   // Output monitor
@@ -391,6 +438,17 @@ module tornio_pdec_tb;
       end
       hold_pending = dec_valid && !dec_ready && !settling;
       held_beat = beat;
+
+      // first beat of a codeword in the cycle of the schedule, later beats back to back
+      status_seen[cycle % 8] = {dec_crc_ok, dec_attempts};
+      if (rst_n && !settling && expq.size() > 0) begin
+        if (out_beat == 0 && !beat0_seen && dec_valid === 1) begin
+          beat0_seen = 1;
+          check_schedule();
+        end
+        if (out_beat > 0 && dec_valid !== 1)
+          fail($sformatf("dec_valid fell between beats %0d and %0d of a codeword", out_beat - 1, out_beat));
+      end
 
       if (dec_valid && dec_ready && rst_n) take_beat();
 
@@ -446,6 +504,7 @@ module tornio_pdec_tb;
       if (llr_ready === 1) begin
         taken = 1;
         in_reset = !rst_n;
+        if (last) llr_last_cycle = cycle;
       end
       @(negedge clk);
     end
@@ -918,8 +977,8 @@ module tornio_pdec_tb;
     repeat (50) @(negedge clk);
     expect_silence(4, "end of run");
     check_counters();
-    note($sformatf("%0d codewords and %0d output beats checked, %0d ring accesses", cw_done, beats_done,
-                   ring_accesses));
+    note($sformatf("%0d codewords and %0d output beats checked, %0d first beats timed, %0d ring accesses", cw_done,
+                   beats_done, timed, ring_accesses));
     $display("BENCH PASS");
     $finish;
   endtask
@@ -1873,6 +1932,7 @@ module tornio_pdec_tb;
     int seed;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", cases_dir));
+    void'($value$plusargs("schedule_offset=%d", schedule_offset));
     if ($value$plusargs("seed=%d", seed)) rng_state = 32'h2545_f491 ^ (32'(seed) * 32'h9e37_79b9);
     if (!$value$plusargs("period_ns=%f", period) || period <= 0.0) period = 1.0;
     for (int p = 0; p < 8; p++) profile_reg[p] = 0;
