@@ -509,6 +509,72 @@ Clock gates are explicit, with the test enable on ``scan_en``. The SRAM clock
 gates are the exception: their enable is forced low while ``scan_en`` is
 high, so no macro is clocked in shift and no macro input is a shift path.
 
+Clock trees
+~~~~~~~~~~~
+
+Each tree is built by the flow's tree builder to the plan below and then
+adjusted by the flow's own steps, which measure the built tree. The limits
+that sign-off holds them to are a clock slew of at most 60 ps at TT on every
+register clock pin and, at every corner, every port register within 50 ps
+of the mean arrival of its clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - root and sinks
+     - insertion and skew targets
+   * - ``clk``, groups 0 to 3
+     - the group mux, then about 1,700 flops and the register clock gates of
+       the group
+     - at most 600 ps at SS; within a group at most 100 ps at SS; the four
+       groups balanced together, their means within 40 ps at SS
+   * - ``ring_clk``
+     - the ring mux, then the 109 flops of the ring node
+     - at most 300 ps at SS; skew at most 30 ps
+   * - macro clocks
+     - 19 macro clock gates (ICGx4), each on a tree net of its group
+     - each macro clock pin 50 ps ahead of the mean flop arrival at FF,
+       within 40 ps
+   * - shift path
+     - ``test_clk`` through the delay line to the test input of each group
+       mux, and of the ring mux
+     - adjacent groups at least 400 ps apart at every corner (the flow
+       aims at 440 ps at FF before routing); the ring flops within 20 ps of
+       the mean of group 0
+
+Every tree uses BUFx12 (LVT) as root and tree buffer, and no other cell.
+Sinks are clustered at most 16 to a leaf buffer, within 30 um, and each leaf
+buffer is then moved to the middle of its sinks, because the builder leaves
+a leaf of a small gated tree at its branch point, up to 45 um from its
+flops. Clock wires are estimated on M5 while the trees are built and routed
+on M4 to M7. The trunks get no non-default rule, because their slew is met
+without one and the rule's double spacing would take M4 to M7 tracks. The
+maximum capacitance is the kit's, and the slew target of the builder is its
+own default, since the leaf buffers drive 16 sinks at most.
+
+The port registers of ``clk`` (the input and output registers of the
+``llr_*`` and ``dec_*`` ports) are balanced to the mean arrival of the
+group flops within 25 ps at SS. A register further away is moved to a net
+of its own tree (one behind the same clock gate or mux) whose driver gives
+the mean, within 80 um of it.
+
+In shift the ring flops take the group-0 tap through the ring tree, which is
+about 100 ps shorter at FF than the group-0 tree, so chain hops between
+them and group-0 flops would need hold delay. The flow puts delay cells
+(HB4xp67 SLVT, about 34 ps each at FF) ahead of the ring mux's test input
+until the ring flops' mean meets that of group 0, which also lets the ring
+flops sit anywhere in a group-0 chain. These cells add no hold-buffer area.
+The same cells are put ahead of the test input of groups 1 to 3, one group
+after the other, where the spacing from the group before falls short of
+440 ps at FF. The spacing is measured from the latest flop of one group to
+the earliest of the next. Both ends include the range of the cells' input
+capacitance, which the timer takes at its low end for the earliest arrival
+and at its high end for the latest. Along the delay line this range alone
+separates the earliest and the latest arrival by about 5% of the line's
+delay (31, 60 and 87 ps at the group 1 to 3 taps at FF), so the spread of
+a group grows with its index.
+
 There are no asynchronous resets, because no scan flop of the kit has one.
 ``rst_n`` and ``ring_rst_n`` are active low and pass two synchronizing flops
 into their domains, which are reset synchronously. In test mode each reset

@@ -193,9 +193,10 @@ foreach gate $gates {
 # port budgets count from that mean, and the tree builder leaves registers
 # at the west edge, far from the tree's centre, over 50 ps late at SS. Each
 # one far from the mean moves to a net of its own tree whose driver
-# arrival gives the mean, within reach of it.
+# arrival gives the mean, within 30 um, since a longer wire breaks the
+# clock slew limit.
 set port_tolerance 25.0
-set port_reach [tornio::dbu 80]
+set port_reach [tornio::dbu 30]
 set clk_flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]] && ![tornio::ring_clock [[$inst findITerm CLK] getNet]]} {

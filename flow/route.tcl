@@ -38,9 +38,9 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Repair setup and hold on the routed parasitics, then route the moved nets
-# again. repair_design is left out here: on the clean rebuild's tree it
-# stopped with RSZ-3006 (failed to insert a buffer before the loads of a net).
+# Repair slew, capacitance and fanout, then setup and hold, on the routed
+# parasitics, and route the moved nets again
+tornio::repair_electrical
 repair_timing -setup -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental

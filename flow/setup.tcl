@@ -317,3 +317,53 @@ proc tornio::macro_problems {} {
   }
   return $problems
 }
+
+# Repair slew, capacitance and fanout. The nets of the delay cells are held
+# as they are, because a buffer before a dont_touch load stops the resizer
+# (RSZ-3006). The clock muxes and their select inverters are freed while it
+# runs, so that their long select nets can be buffered, and kept after it.
+proc tornio::repair_electrical {args} {
+  variable keep_masters
+  set held {}
+  set freed {}
+  set select_pins {}
+  foreach inst [[tornio::block] getInsts] {
+    if {![$inst isDoNotTouch]} {
+      continue
+    }
+    set delay 0
+    foreach pattern $keep_masters {
+      if {[string match $pattern [[$inst getMaster] getName]]} {
+        set delay 1
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {$delay && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held $net
+      } elseif {!$delay && [$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        lappend select_pins $iterm
+      }
+    }
+    if {!$delay} {
+      $inst setDoNotTouch 0
+      lappend freed $inst
+    }
+  }
+  puts "Repair: [llength $held] delay-cell nets held, [llength $freed] mux cells and [llength $select_pins] select pins freed"
+  repair_design {*}$args
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  foreach inst $freed {
+    $inst setDoNotTouch 1
+  }
+  foreach iterm $select_pins {
+    [$iterm getNet] setDoNotTouch 1
+  }
+}

@@ -41,14 +41,15 @@ puts $channel [join $kept \n]
 # so their inputs are cut to keep hold buffers off them
 puts $channel {set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name =~ fake*"] -filter "direction == input"]}
 
-# Hold the group muxes on test_clk by their select pins, or the clk port,
-# which has an input delay in this mode, reaches the flop clock pins
-puts $channel {foreach inverter [get_cells *select_inv] {
-  set inverted [get_nets -of_objects [get_pins -of_objects $inverter -filter "direction == output"]]
-  set select [get_nets -of_objects [get_pins -of_objects $inverter -filter "direction == input"]]
-  set_case_analysis 0 [get_pins -of_objects $inverted -filter "direction == input"]
-  set_case_analysis 1 [get_pins -of_objects $select -filter "direction == input"]
-}}
+# Hold the group muxes on test_clk at their select pins, or the clk port,
+# which has an input delay in this mode, reaches the flop clock pins. The
+# pins of the muxes are named, since the select nets may be buffered.
+puts $channel {set muxes [get_cells *_mux.u_mux]
+if {[llength $muxes] != 5} {
+  error "expected 5 clock muxes, found [llength $muxes]"
+}
+set_case_analysis 1 [get_pins -of_objects $muxes -filter "lib_pin_name == B2"]
+set_case_analysis 0 [get_pins -of_objects $muxes -filter "lib_pin_name == A2"]}
 close $channel
 
 set ::clock_tree_built 1

@@ -359,8 +359,7 @@ if {$tied > 0} {
 }
 
 # Repair slew, capacitance and fanout on the stitched netlist, at the slow
-# corner. Every net of a dont_touch cell is held as it is during the repair,
-# because a buffer before a dont_touch load stops the resizer (RSZ-3006).
+# corner
 if {$leaf_order} {
   source [file join [file dirname [info script]] corners.tcl]
   set project [file dirname [file dirname [file normalize [info script]]]]
@@ -370,25 +369,8 @@ if {$leaf_order} {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   set_wire_rc -clock -layer M5
   set_dont_use $::env(DONT_USE_CELLS)
-  set held {}
-  foreach inst [$block getInsts] {
-    if {![$inst isDoNotTouch]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isDoNotTouch]} {
-        $net setDoNotTouch 1
-        lappend held $net
-      }
-    }
-  }
-  puts "Holding [llength $held] nets of dont_touch cells during the repair"
   estimate_parasitics -placement
-  repair_design
-  foreach net $held {
-    $net setDoNotTouch 0
-  }
+  tornio::repair_electrical
 }
 
 # Legalize and connect the supplies
