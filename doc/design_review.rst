@@ -126,3 +126,40 @@ Changes to the architecture
      - serious
      - The macro clock gates are ICGx4 cells, taken off the tree while it is built and hung on an ungated tree net chosen for the 50 ps lead.
      - the clock reports of ``make cts`` (macro clock arrivals) and the own hold-buffer check
+
+Findings of the first full pass
+-------------------------------
+
+Each row is a sign-off miss of the clean rebuild (runs/signoff_clean.rst),
+its cause as read in the reports, and the fix in the flow. The records in
+runs/ give the figures before and after.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 17
+     - Shift hold missed by 56.1 ps at SS and 17.9 ps at FF on the chain hop from the ring segment to the first clk flop of chain 0. In shift the ring flops take the group-0 tap through the ring tree, which is about 100 ps shorter at FF than the group-0 tree, so the hop launched on an early clock into a late one. Five delay cells on the hop treated only the symptom, and as dont_touch loads they stopped ``repair_design`` (row 18).
+     - serious
+     - The stagger stage puts delay cells ahead of the ring mux's test input (three in the trial run, for a gap of 98.6 ps at FF) until the ring flops' mean meets that of group 0. The hop cells are gone and the ring flops may sit anywhere in a group-0 chain. No hold-buffer area is spent on the hop.
+     - sign-off slack, hold in shift at SS, TT and FF
+   * - 18
+     - 113 pins over the slew limit at SS, worst 593 ps at a scan-out buffer input. The chains were cut from one serpentine over the whole core, so their tails lay 70 to 229 um from the scan_out pins, driven by an SDFHx1 output. ``repair_design`` was not in the flow, because at global route it stopped with RSZ-3006 on net ``_01135_``, whose load ``scan_ring_hop_0_0/A`` was dont_touch. The select net of the five clock muxes was dont_touch from the floorplan on and reached 406 ps of slew at global route.
+     - serious
+     - Each chain is a U in a vertical strip of its group, with head and tail at the south edge (tails 6 to 115 um from their pins). ``repair_design`` runs after the leaf-ordered stitch and at global route, holding the nets of the delay cells and freeing the muxes and their select nets for the repair.
+     - sign-off electrical checks
+   * - 19
+     - Clock slew of 88.6 ps at TT on 14 register clock pins (limit 60 ps): the tree builder left the leaf buffer of a small gated tree at its branch point, 45 um from its 12 flops. Port skew of 54.7 ps at SS on 58 of 419 port registers (limit 50 ps): the LLR input registers at the west edge sit far from the tree's centre.
+     - moderate
+     - The clock-tree plan of the specification (section Clock trees): clusters of at most 16 sinks within 30 um, each leaf buffer moved to the middle of its sinks, and every port register more than 25 ps from the mean at SS moved to a net of its own tree within 30 um whose driver gives the mean.
+     - sign-off clock checks (slew at TT, port skew at every corner)
+   * - 20
+     - Shift spacing of 445.6, 386.4 and 369.1 ps at FF (at least 400 ps). The spread of a group's arrivals grows with its index for two reasons. The timer takes the input capacitance range of the HB4xp67 cells (0.59 to 0.89 fF) at its low end for the earliest and at its high end for the latest arrival, which separates them by about 5% of the line's delay (31, 60 and 87 ps at the taps of groups 1 to 3 at FF). The trees of groups 2 and 3 are also about 22 ps shorter than those of groups 0 and 1 at FF.
+     - serious
+     - The stagger stage measures the spacing at FF after the trees and puts delay cells ahead of the test input of each group mux in turn until it reaches 440 ps (one, one and two cells in the trial run). The line of the RTL is unchanged.
+     - the own final check (spacing at SS, TT and FF, nominal and derated)

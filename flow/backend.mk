@@ -32,7 +32,7 @@ $(BACKEND_OUT)/3_stitch.odb: $(BACKEND_IN) flow/stitch.tcl flow/scan_groups.tcl 
 
 # Clock trees, chains along the tree, the macro clock lead and repair in
 # func, then hold repair in shift
-$(BACKEND_OUT)/4_0_tree.odb: $(BACKEND_OUT)/3_stitch.odb flow/cts.tcl flow/corners.tcl $(SDC_FILES)
+$(BACKEND_OUT)/4_0_tree.odb: $(BACKEND_OUT)/3_stitch.odb flow/cts.tcl flow/corners.tcl flow/scan_groups.tcl $(SDC_FILES)
 	STAGE_DB=$< OUTPUT_DB=$@ $(BACKEND_ENV) $(OPENROAD) flow/cts.tcl
 
 # Stitch again along the clock leaves, with new chain and offset files
@@ -40,7 +40,7 @@ $(BACKEND_OUT)/4_0_scan.odb: $(BACKEND_OUT)/4_0_tree.odb flow/stitch.tcl flow/sc
 	STAGE_DB=$< OUTPUT_DB=$@ CHAIN_FILE=$(CHAIN_FILE) OFFSETS_FILE=$(OFFSETS_FILE) LEAF_ORDER=1 \
 	  $(BACKEND_ENV) $(OPENROAD) flow/stitch.tcl
 
-$(BACKEND_OUT)/4_1_cts.odb: $(BACKEND_OUT)/4_0_scan.odb flow/cts_repair.tcl $(SDC_FILES)
+$(BACKEND_OUT)/4_1_cts.odb: $(BACKEND_OUT)/4_0_scan.odb flow/cts_repair.tcl flow/scan_groups.tcl $(SDC_FILES)
 	STAGE_DB=$< OUTPUT_DB=$@ $(BACKEND_ENV) $(OPENROAD) flow/cts_repair.tcl
 
 # Balance the ring tree with group 0 in shift and stagger the groups, then
@@ -67,7 +67,7 @@ $(BACKEND_REPORTS)/clock_%.rpt: $(BACKEND_OUT)/4_cts.odb flow/clock_report.tcl f
 
 # Global routing with repair and antenna diodes. The SDC beside it is the
 # flow's pointer to the functional constraints, for the flow's later stages.
-$(BACKEND_OUT)/5_1_grt.odb: $(BACKEND_OUT)/4_cts.odb flow/route.tcl $(FLOW_SDC)
+$(BACKEND_OUT)/5_1_grt.odb: $(BACKEND_OUT)/4_cts.odb flow/route.tcl flow/setup.tcl $(FLOW_SDC)
 	STAGE_DB=$< OUTPUT_DB=$@ $(BACKEND_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/route.tcl
 	cp $(FLOW_SDC) $(BACKEND_OUT)/5_1_grt.sdc
 

@@ -100,6 +100,62 @@ foreach inst [$block getInsts] {
 }
 puts "Moved $moved leaf buffers to the middle of their sinks"
 
+# Move each flop that the builder hung on a branch net far from its driver
+# to the nearest leaf net of the same tree. One such flop sat 65 um from its
+# branch buffer, with 77 ps of clock slew at TT.
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    set net [[$inst findITerm Y] getNet]
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} {
+        set leaf 0
+      }
+    }
+    if {$leaf} {
+      dict lappend leaves [tornio::tree_root $net] [list $net {*}[$inst getLocation]]
+    }
+  }
+}
+set rehung 0
+set limit [tornio::dbu 25]
+foreach inst [$block getInsts] {
+  if {![tornio::is_flop [$inst getMaster]]} {
+    continue
+  }
+  set clock_iterm [$inst findITerm CLK]
+  lassign [tornio::driver_of [$clock_iterm getNet]] kind driver
+  if {$kind ne "iterm" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  if {abs($x - $driver_x) + abs($y - $driver_y) <= $limit} {
+    continue
+  }
+  set root [tornio::tree_root [$clock_iterm getNet]]
+  if {![dict exists $leaves $root]} {
+    continue
+  }
+  set choice ""
+  set choice_distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+  foreach entry [dict get $leaves $root] {
+    lassign $entry net leaf_x leaf_y
+    set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+    if {$distance < $choice_distance} {
+      set choice $net
+      set choice_distance $distance
+    }
+  }
+  if {$choice ne ""} {
+    $clock_iterm disconnect
+    $clock_iterm connect $choice
+    incr rehung
+  }
+}
+puts "Moved $rehung flops from far branch nets to a leaf net"
+
 foreach inst $kept {
   $inst setDoNotTouch 1
 }

@@ -211,22 +211,6 @@ proc late_mean {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
-# The cell that a clock net's buffers lead back to
-proc tree_root {net} {
-  for {set depth 0} {$depth < 100} {incr depth} {
-    set driver [driver_iterm $net]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {![regexp {^(BUF|CKBUF)} [[$inst getMaster] getName]]} {
-      return [$inst getName]
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return ""
-}
-
 set port_cells [concat \
   [get_fanout -from [get_ports -filter "direction == input" {llr_* dec_*}] -endpoints_only -only_cells] \
   [get_fanin -to [get_ports -filter "direction == output" {llr_* dec_*}] -startpoints_only -only_cells]]
@@ -250,7 +234,7 @@ foreach net [$block getNets] {
   set inst [$driver getInst]
   set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
   lassign [$inst getLocation] x y
-  dict lappend root_nets [tree_root $net] [list $net $x $y $arrival]
+  dict lappend root_nets [tornio::tree_root $net] [list $net $x $y $arrival]
 }
 
 for {set round 1} {$round <= 2} {incr round} {
@@ -264,7 +248,7 @@ for {set round 1} {$round <= 2} {incr round} {
     set clock_iterm [$inst findITerm CLK]
     set net [$clock_iterm getNet]
     set wire [expr {[get_property $pin arrival_max_rise] - [get_property [get_pins [[[driver_iterm $net] getInst] getName]/Y] arrival_max_rise]}]
-    set root [tree_root $net]
+    set root [tornio::tree_root $net]
     if {$root eq "" || ![dict exists $root_nets $root]} {
       continue
     }

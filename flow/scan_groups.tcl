@@ -69,3 +69,19 @@ proc tornio::ring_clock {net} {
   tornio::clock_group $net
   return [expr {[info exists ring_cache($net)] && $ring_cache($net)}]
 }
+
+# The first cell that a clock net's buffers lead back to
+proc tornio::tree_root {net} {
+  for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
+    lassign [tornio::driver_of $net] kind driver
+    if {$kind ne "iterm"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|CKBUF)} [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}

@@ -318,10 +318,12 @@ proc tornio::macro_problems {} {
   return $problems
 }
 
-# Repair slew, capacitance and fanout. The nets of the delay cells are held
-# as they are, because a buffer before a dont_touch load stops the resizer
-# (RSZ-3006). The clock muxes and their select inverters are freed while it
-# runs, so that their long select nets can be buffered, and kept after it.
+# Repair slew, capacitance and fanout, with the functional constraints
+# loaded. The nets of the delay cells are held as they are, because a buffer
+# before a dont_touch load stops the resizer (RSZ-3006). The clock muxes and
+# their select inverters are freed while it runs, and the case analysis on
+# test_mode and scan_en is lifted, because the resizer leaves constant nets
+# alone and the mux select and scan enable nets are constant in func.
 proc tornio::repair_electrical {args} {
   variable keep_masters
   set held {}
@@ -356,7 +358,9 @@ proc tornio::repair_electrical {args} {
     }
   }
   puts "Repair: [llength $held] delay-cell nets held, [llength $freed] mux cells and [llength $select_pins] select pins freed"
+  unset_case_analysis [get_ports {test_mode scan_en}]
   repair_design {*}$args
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
   foreach net $held {
     $net setDoNotTouch 0
   }

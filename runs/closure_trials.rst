@@ -1,0 +1,133 @@
+Closure trials at global route
+==============================
+
+These runs restarted from the clean rebuild's placed database and took the
+changed stages to global route, where each idea was judged before a full
+run. ``trial A`` ran the new chains, trees, port-register and stagger steps;
+``trial B`` added the electrical repair with the mux select nets freed and
+the port registers kept within 30 um of their new driver; ``trial C`` took
+trial B's trees through global route again with the case analysis on
+``test_mode`` and ``scan_en`` lifted during the repair. Figures come from
+the flow's own log lines and from a probe that routes the database again and
+reads it at one corner.
+
+Ring tree in shift
+------------------
+
+At FF the ring flops arrived 98.6 ps ahead of the group-0 mean in shift
+(stagger stage, trial A)::
+
+    group 0     1625 flops, earliest   255.8, mean   290.3, latest   337.6 ps
+    group ring   109 flops, earliest   183.6, mean   191.8, latest   193.3 ps
+    Delay line: 33.5 ps a cell at FF
+    Ring tree 98.6 ps ahead of group 0: 3 delay cells on its test input
+    group ring   109 flops, earliest   272.9, mean   285.3, latest   286.9 ps
+
+With the ring tree balanced, the hops into and out of the ring segment need
+no delay of their own. Shift hold at SS on the probe after global route was
++47.1 ps (trial B), against -56.1 ps on that hop in the clean rebuild.
+
+Shift spacing
+-------------
+
+The clean rebuild's final database, read with its SPEF at FF and no
+derates, showed the earliest and latest arrival at the group muxes drifting
+apart along the delay line::
+
+    group 0 mux Y: min 98.032204 max 101.240128
+    group 1 mux Y: min 621.668396 max 653.253723
+    group 2 mux Y: min 1161.033081 max 1220.774170
+    group 3 mux Y: min 1689.581421 max 1776.383911
+
+The gap stays with no derate at all and with wires estimated from
+placement, so it is not the OCV derate or the extraction. The HB4xp67 SLVT
+cell's input pin has ``rise_capacitance_range (0.593316, 0.894471)``, and
+the timer loads each stage with the low end for the earliest arrival and the
+high end for the latest. The trees of groups 2 and 3 were also about 22 ps
+shorter at FF than those of groups 0 and 1 (func means 198.5, 200.2, 177.3
+and 178.7 ps). The stagger stage measures the spacing after the trees and
+adds cells at each group mux's test input in turn (trial A)::
+
+    Group 1: spacing 429.2 ps, 1 delay cells on its test input
+    Group 2: spacing 419.1 ps, 1 delay cells on its test input
+    Group 3: spacing 390.6 ps, 2 delay cells on its test input
+    Spacing at FF, nominal: 459.8, 449.8, 449.7 ps
+
+The own final check on trial A's tree database gave SS 861.0 / 778.5 /
+758.2 ps, TT 598.3 / 567.0 / 561.8 ps and FF 459.9 / 449.5 / 450.7 ps
+nominal, and FF 403.1 / 337.7 / 281.6 ps with the derates.
+
+Chain tails and slew
+--------------------
+
+The chains were cut from one serpentine over the whole core, and in the
+clean rebuild their tails lay 70 to 229 um from the ``scan_out`` pins. The U
+chains of trial A end 6 to 115 um from them (placement order, before the
+second stitch). ``repair_design`` then ran after the leaf-ordered stitch
+without stopping, since the only dont_touch load that had stopped it
+(``scan_ring_hop_0_0/A`` on net ``_01135_``, RSZ-3006) is gone. At global
+route of trial A the probe still found the select net of the five clock
+muxes at 406 ps (limit 320 ps), because its nets had been dont_touch since
+the floorplan, and a few long nets of placement buffers at up to 350 ps.
+Trial B freed the select nets but the resizer still skipped them: it leaves
+constant nets alone, and ``test_mode`` and ``scan_en`` are constant in func.
+Trial C lifts that case analysis for the repair.
+
+Clock slew and port skew
+------------------------
+
+.. list-table:: Probe at global route
+   :header-rows: 1
+
+   * - run
+     - clock pins over 60 ps at TT
+     - worst clock slew at TT
+     - worst port register from the mean at SS
+   * - clean rebuild (sign-off)
+     - 14
+     - 88.6 ps
+     - 54.7 ps
+   * - trial A (port registers moved within 80 um)
+     - 8
+     - 76.8 ps
+     - 32.6 ps
+   * - trial B (within 30 um)
+     - 1
+     - 77.0 ps
+     - 43.8 ps
+
+Trial A's moves hung port registers on leaf nets up to 70 um away, which
+gave them 76 ps of clock slew, so trial B keeps them within 30 um. The last
+pin over in trial B, ``u_tree_bank.a_enable``, was hung by the tree builder
+on a branch net 65 um from its buffer, so the tree stage now moves such a
+flop to the nearest leaf net of its tree.
+
+Timing at global route
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup before repair
+     - setup after
+     - hold after
+     - overflow
+   * - clean rebuild
+     - -48.5 ps
+     - +0.1 ps
+     - +11.3 ps
+     - none
+   * - trial A
+     - -54.6 ps
+     - -0.01 ps
+     - +11.2 ps
+     - none
+   * - trial B
+     - -49.2 ps
+     - +1.2 ps
+     - +10.2 ps
+     - none
+
+Not checked at these trials: detailed routing, DRC, LVS and the sign-off
+command itself, which the full runs cover.
