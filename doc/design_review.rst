@@ -163,3 +163,8 @@ runs/ give the figures before and after.
      - serious
      - The stagger stage measures the spacing at FF after the trees and puts delay cells ahead of the test input of each group mux in turn until it reaches 440 ps (one, one and two cells in the trial run). The line of the RTL is unchanged.
      - the own final check (spacing at SS, TT and FF, nominal and derated)
+   * - 21
+     - The ECO stage's detailed route on the routed database reported about 790,000 violations at 30% of its first pass for two rerouted nets, then crashed, so its repairs were off by default and 113 slew misses and the shift hold miss stayed in the layout. The session had extracted the wires before the route: ``extract_parasitics`` rewrote every wire in memory and dropped the router's patches (1,673,096 path points and 95,576 patch rectangles before it, 654,995 and none after), so the router took all 60,595 nets for damaged routing.
+     - serious
+     - Every pass reads the SPEF that the pass before it wrote and extracts only after it has written its database. Repairs are on by default, unchanged cells are locked while new ones are legalized, only nets whose pins changed are rerouted, and the stage fails if the router leaves a violation. On the clean rebuild's routed database the router ended at 0 violations in both passes, slew misses fell from 113 to 10 and shift hold went from -56.1 to +20.4 ps at SS.
+     - the ECO stage's own summaries; the next run of ``make signoff``

@@ -7,29 +7,79 @@ set script [file normalize [info script]]
 set project [file dirname [file dirname $script]]
 set func_sdc $project/constraints/tornio_pdec_func.sdc
 set shift_sdc $::env(SHIFT_FLOW_SDC)
-set hold_margin 5
+set hold_margin 10
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # Each pass runs in a session of its own: func, then shift, then the finish.
 # OpenSTA cannot replace a port delay that has a reference pin, so one session
-# cannot read both modes' constraints, and extraction drops the detailed
-# router's patches, so a database that is not routed again after it is not
-# written.
+# cannot read both modes' constraints. Extraction rewrites every wire of the
+# block in memory and drops the detailed router's patches (95,576 on the clean
+# rebuild), so it must never run in a session ahead of its detailed route:
+# the router then takes every net for damaged routing. The parasitics of a
+# pass's input come from a SPEF written by an extraction session of its own,
+# or by the pass before, after it had written its database.
 set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : "func"}]
-set next [dict get {func shift shift finish finish ""} $pass]
+set next [dict get {func shift shift finish finish "" extract ""} $pass]
 puts "ECO pass: $pass"
 
 read_db $::env(STAGE_DB)
 set block [tornio::block]
 
-proc start_pass {pass input} {
+proc start_pass {pass input spef} {
   set ::env(ECO_PASS) $pass
   set ::env(STAGE_DB) $input
+  set ::env(ECO_SPEF) $spef
   exec [info nameofexecutable] -no_init -no_splash -threads $::threads -exit $::script >@ stdout 2>@ stderr
 }
 
-# Finish: names, chain file and fill cells
+proc extract {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  write_spef $spef
+}
+
+# Extraction of the input, in a session that writes nothing else
+if {$pass eq "extract"} {
+  extract $::env(ECO_SPEF)
+  puts "Wrote $::env(ECO_SPEF)"
+  exit
+}
+
+proc summary {label} {
+  puts "$label"
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "  %-4s setup %8.2f ps  hold %8.2f ps  setup tns %9.2f ps" $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}]]
+  }
+  puts [format "  setup violators %d, hold violators %d" \
+    [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
+  # The fanout count crashes this OpenSTA
+  puts [format "  slew violations %d, capacitance violations %d" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  foreach check {max min} {
+    if {[sta::endpoint_violation_count $check] > 0} {
+      report_checks -path_delay $check -group_path_count 5 -format end
+    }
+  }
+}
+
+proc read_parasitics {spef} {
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+
+# Finish: final func timing, names, chain file and fill cells
 if {$pass eq "finish"} {
+  tornio::read_corners {{slow SS} {fast FF}}
+  set ::clock_tree_built 1
+  read_sdc $func_sdc
+  set_propagated_clock [all_clocks]
+  read_parasitics $::env(ECO_SPEF)
+  summary "Final, func"
+
   # Give every net that shares its name with an instance a name of its own,
   # since a Verilog module cannot declare both
   set renamed 0
@@ -88,25 +138,19 @@ if {$pass eq "finish"} {
   exit
 }
 
+# Extract the routed input in a session of its own
+set spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : ""}]
+if {$spef eq ""} {
+  set spef $::env(SCRATCH)/eco_input.spef
+  puts "Extracting $::env(STAGE_DB)"
+  set ::env(ECO_PASS) extract
+  set ::env(ECO_SPEF) $spef
+  exec [info nameofexecutable] -no_init -no_splash -threads $::threads -exit $::script >@ stdout 2>@ stderr
+}
+
 tornio::read_corners {{slow SS} {fast FF}}
 set_dont_use $::env(DONT_USE_CELLS)
-
-proc extract {} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-  write_spef $::env(SCRATCH)/eco.spef
-  read_spef -corner slow $::env(SCRATCH)/eco.spef
-  read_spef -corner fast $::env(SCRATCH)/eco.spef
-}
-
-proc summary {label} {
-  puts "$label"
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns
-  puts [format "setup violators %d, hold violators %d" \
-    [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
-}
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
 # The instance, master and place of every pin of a net
 proc pin_places {net} {
@@ -132,79 +176,92 @@ proc all_pin_places {block} {
 set ::clock_tree_built 1
 read_sdc [expr {$pass eq "func" ? $func_sdc : $shift_sdc}]
 set_propagated_clock [all_clocks]
-set before_pins [all_pin_places $block]
-set before_count [llength [$block getInsts]]
 
-# Open the incremental global route before any edit, so that it sees them
-global_route -start_incremental
-extract
+# Estimate every net from placement, then overwrite the routed ones from the
+# SPEF. The resizer then estimates each net it edits again, instead of
+# keeping the SPEF of the whole net on the driver that it has split.
+estimate_parasitics -placement
+read_parasitics $spef
 summary "Routed, $pass, before the ECO"
-# The fanout count crashes this OpenSTA, and no fanout limit is set
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "Slew and capacitance violations: $electrical"
 
-# Repair only what fails: setup in func, hold in both. Slew and capacitance
-# are only counted, because their fixes resize cells across the block, and
-# the incremental detailed route of this OpenROAD on a routed database
-# reported hundreds of thousands of violations after such a resize.
-set repairs {}
-if {[sta::worst_slack_cmd max] < 0 && $pass eq "func"} {
-  lappend repairs setup
-}
-if {[sta::worst_slack_cmd min] < 0} {
-  lappend repairs hold
+set before_pins [all_pin_places $block]
+set before_masters {}
+foreach inst [$block getInsts] {
+  dict set before_masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# The repairs are made only with ECO_REPAIR=1. In this OpenROAD the detailed
-# route that follows them, on a routed database read from disk, reported
-# about 790,000 violations at 40% of its first pass, even for four nets, so
-# by default the failing endpoints are reported and the routing is kept.
-set repair_enabled [expr {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR)}]
-if {[llength $repairs] > 0 && !$repair_enabled} {
-  puts "ECO pass $pass: [join $repairs {, }] fails; left for a repair with ECO_REPAIR=1"
-  report_checks -path_delay min -group_path_count 5 -format end
-  report_checks -path_delay max -group_path_count 5 -format end
-  set repairs {}
+# Repair electrical rules and setup in func, hold in both modes. The
+# incremental global route is opened first, so that it sees every edit.
+global_route -start_incremental
+if {$pass eq "func"} {
+  repair_design
+  repair_timing -setup -repair_tns 100 -skip_last_gasp
 }
+repair_timing -hold -hold_margin $hold_margin
+
+# Legalise new and resized cells only. Every other cell is locked, since a
+# cell that moves drags its nets into the reroute.
+set locked {}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_masters $name]} {
+    incr added
+  } elseif {[dict get $before_masters $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+tornio::connect_supplies
+check_placement
+puts "ECO pass $pass: $added instances added, $resized resized"
+
+# Remove the old wires of every net with a new, moved or resized pin
+set touched {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![dict exists $before_pins [$net getName]] || [dict get $before_pins [$net getName]] ne [pin_places $net]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    lappend touched [$net getName]
+  }
+}
+global_route -end_incremental -congestion_report_file $::env(SCRATCH)/congestion_eco_$pass.rpt
 
 set output $::env(OUTPUT_DB).$pass.odb
-if {[llength $repairs] == 0} {
+if {[llength $touched] == 0} {
   # Hand on the database as it was read, with the router's patches
-  puts "ECO pass $pass: no repair, the routing is unchanged"
+  puts "ECO pass $pass: no change, the routing is kept"
   file copy -force $::env(STAGE_DB) $output
-} else {
-  puts "ECO pass $pass: repairing [join $repairs {, }]"
-  foreach repair $repairs {
-    switch $repair {
-      setup {repair_timing -setup -repair_tns 100 -skip_last_gasp}
-      hold {repair_timing -hold -hold_margin $hold_margin}
-    }
-  }
-  puts "ECO pass $pass: [expr {[llength [$block getInsts]] - $before_count}] instances added"
-  detailed_placement
-  tornio::connect_supplies
-  check_placement
-
-  # Remove the old wires of every net with a new, moved or resized pin
-  set touched 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {![dict exists $before_pins [$net getName]] || [dict get $before_pins [$net getName]] ne [pin_places $net]} {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      incr touched
-    }
-  }
-  puts "Routing $touched nets again"
-  global_route -end_incremental -congestion_report_file $::env(SCRATCH)/congestion_eco.rpt
-  detailed_route -output_drc $::env(SCRATCH)/eco_drc_$pass.rpt -droute_end_iter 64 -verbose 1
-  write_db $output
-  extract
-  summary "Routed, $pass, after the ECO"
+  start_pass $next $output $spef
+  exit
 }
 
-start_pass $next $output
+puts "ECO pass $pass: routing [llength $touched] nets again: [lrange [lsort $touched] 0 19]"
+set route_start [clock seconds]
+detailed_route -output_drc $::env(SCRATCH)/eco_drc_$pass.rpt -droute_end_iter 64 -verbose 1
+set violations [drt::detailed_route_num_drvs]
+puts "ECO pass $pass: detailed route took [expr {[clock seconds] - $route_start}] s, $violations violations"
+if {$violations > 0} {
+  error "ECO pass $pass: the detailed route left $violations violations, see $::env(SCRATCH)/eco_drc_$pass.rpt"
+}
+write_db $output
+
+# Extract only once the database is written
+set spef $::env(SCRATCH)/eco_$pass.spef
+extract $spef
+read_parasitics $spef
+summary "Routed, $pass, after the ECO"
+
+start_pass $next $output $spef
