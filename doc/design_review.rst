@@ -168,3 +168,8 @@ runs/ give the figures before and after.
      - serious
      - Every pass reads the SPEF that the pass before it wrote and extracts only after it has written its database. Repairs are on by default, unchanged cells are locked while new ones are legalized, only nets whose pins changed are rerouted, and the stage fails if the router leaves a violation. On the clean rebuild's routed database the router ended at 0 violations in both passes, slew misses fell from 113 to 10 and shift hold went from -56.1 to +20.4 ps at SS.
      - the ECO stage's own summaries; the next run of ``make signoff``
+   * - 22
+     - The bench's shift run on the routed netlist fails: the shift fills the mask-port registers of the leaf and CRC unit (``ram_enable``, ``ram_write``, ``ram_addr``, write data) with scan data, the SRAM clock gate opens as soon as ``scan_en`` falls, and the synchronous core reset reaches the port only after its synchronizer and ``rst_q``. The first ``clk`` edge wrote a random word to mask address 70 (profile 4, word 6), and codeword 4 of the run then took 3,008 cycles and nine attempts where the schedule gives 890.
+     - serious
+     - Open. The RTL fix is to hold the mask RAM's clock enable low until the core reset has acted after test mode, or to reset the mask port directly in test mode. Until then the interface specification requires every mask word to be rewritten after a shift.
+     - gate-level bench run ``shift`` on the final netlist (listed miss)

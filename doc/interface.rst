@@ -452,3 +452,10 @@ chains run from ``scan_in[c]`` to ``scan_out[c]``, chains 4g to 4g + 3 in
 clock group g. The scan flops have only an inverted output, so a chain
 inverts at some of its cells; the chain definition file lists each
 inversion.
+
+A shift leaves the shifted data in the mask port of the frozen-mask RAM, and
+the first ``clk`` edges after the clocks restart, before the synchronized
+core reset reaches that port, can write one random word into the RAM. No
+reset restores it, so after a shift you must rewrite every mask word before
+a codeword is decoded. The other macros are written before they are read,
+so they need nothing.
