@@ -200,6 +200,7 @@ own-checks:
 signoff: $(RESULTS)/6_final.gds signoff-inputs views
 	-signoff run signoff/tornio_pdec.toml --record --out $(SIGNOFF_OUT)/func
 	-signoff run signoff/tornio_pdec_shift.toml --only power,ir --out $(SIGNOFF_OUT)/shift
+	-$(MAKE) --no-print-directory views-check
 	$(MAKE) --no-print-directory own-checks
 
 # Verification

@@ -59,10 +59,27 @@ Constraints
 -----------
 
 The three mode files in ``constraints/`` (func, capture, shift) are written
-for the block in its own context. At the top level, read them for the block's
-internal paths, and give the block's ports the top's own budgets. The shift
-mode cuts the functional D and clock-gate enable pins of the scan flops,
-because ``scan_en`` selects the scan path on every one of them.
+for the block in its own context. At the top level, use the views' files
+``tornio_pdec_MODE_CORNER.sdc`` instead, one for each mode at SS and FF. Each
+defines the clocks on the block's ports and keeps the case analysis, the
+crossing bounds and the scan exceptions of its mode, each under the comment
+that gives its reason in the block's file. Every port budget is written as a
+plain delay against the clock at the port: the clock arrival at the block's
+reference register (the one nearest the mean arrival, as the block's
+sign-off takes it) is added to each input delay and taken from each output
+delay, its late arrival for ``-max`` and its early arrival for ``-min``. The
+file's header lists these arrivals, which include a ``BUFx4_ASAP7_75t_R`` on
+the clock port. Derates, propagated clocks, port drivers and loads are left
+to the top level, and commands on pins inside the block are left out, since
+the models were written with them.
+
+The shift mode cuts the functional D and clock-gate enable pins of the scan
+flops, because ``scan_en`` selects the scan path on every one of them. Its
+views are written from the flow's own shift constraints (``shift_flow.sdc``),
+which leave ``scan_en`` free: OpenSTA passes no clock through a clock gate
+whose SE is held at 1, so with ``scan_en`` held high the flops behind a gate
+would have no arcs in the model. The tester still holds ``scan_en`` high
+while it shifts.
 
 Scan
 ----
@@ -84,10 +101,122 @@ with the 109 flops on the ring clock.
 Views
 -----
 
-``make views`` writes the views for the top level beside the final database:
-a timing model for SS and one for FF (``tornio_pdec_SS.lib``,
-``tornio_pdec_FF.lib``), each from a session that holds only its own corner
-and from the func constraints without the port driver, so that neither a
-corner's delays nor the driver's are counted into the other's arcs; the
-abstract LEF; and the func SDC as the block read it. The GDS, the netlist, the
-DEF and the SPEF are the flow's ``6_final`` files.
+``make views`` writes the hand-off views into ``views/`` beside the final
+database, from the committed scripts and the flow's final results, and
+``make views-check`` reads every one of them back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``tornio_pdec.gds``
+     - final layout with filler, decap and tap cells, top cell ``tornio_pdec``
+   * - ``tornio_pdec.lef``
+     - abstract: outline, signal pins, VDD and VSS, obstructions
+   * - ``tornio_pdec.v``
+     - final netlist without supply pins
+   * - ``tornio_pdec_pg.v``
+     - final netlist with VDD and VSS on every instance, physical cells included
+   * - ``tornio_pdec.spef``
+     - routed parasitics, for SS, TT and FF alike
+   * - ``tornio_pdec_MODE_CORNER.lib``
+     - timing model, func and shift at SS and FF
+   * - ``tornio_pdec_MODE_CORNER_hold.lib``
+     - hold view of the same model
+   * - ``tornio_pdec_MODE_CORNER.sdc``
+     - constraints for the top level, func, capture and shift at SS and FF
+   * - ``tornio_pdec.chains``
+     - scan chain definition with the test signals
+
+The abstract obstructs M1 to M9 over the whole block, except on M7, where
+each of the 33 reserved strips is open and widened by 0.072 um on both sides
+(the kit's spacing to wide metal), so that a top-level wire on any of the 32
+tracks of a strip keeps its spacing to the obstruction. The block's own M7
+metal lies at least 0.085 um outside the strips. VDD and VSS are pins on the
+M9 straps, which pass under every bump. The signal pins lie on the block's
+M4 (west and east) and M5 (north and south) tracks. Place the block with its
+origin on a multiple of 0.192 um in x and 0.048 um in y, so that its M4, M5
+and M7 tracks coincide with the top's.
+
+ASAP7 has one set of extraction rules, so sign-off extracts the same
+parasitics at SS, TT and FF, and the one SPEF serves all three. The chain
+definition is the flow's chain file (see Scan) under a header that names the
+test signals: ``test_clk`` clocks the shift, ``test_mode`` is 1 in shift and
+capture, and ``scan_en`` is 1 in shift and 0 in capture.
+
+Timing models
+-------------
+
+Each model is written by ``write_timing_model`` in a session that holds only
+its own corner and mode, with the routed parasitics and propagated clocks.
+The port driver and load of the block's constraints are recorded there but
+not applied, because ``write_timing_model`` counts the driver's delay into
+every arc, and a load set after the parasitics stays in the clock-to-output
+arcs (26 ps at SS). Capture uses the func model.
+
+A model gives each output one clock-to-output arc, from its latest path, so
+a top that reads only the model takes the latest path for hold as well. The
+hold view lowers each of these tables by the spread between the latest and
+the earliest path of its port, measured as the model was: up to 29 ps at SS
+in func, and 204 ps in shift, where the delay line stretches the spread of
+group 3. Read the model
+with ``read_liberty -max`` and the hold view with ``read_liberty -min``.
+Outputs that the mode cuts keep the latest path in both.
+
+The models carry no derates, because ``write_timing_model`` leaves them out
+(see the margin below). Bounds that ignore
+clock latency (``rst_n`` in func and capture, ``scan_in`` in func) cannot be
+checked through a model, whose arcs have the block's clock latency taken off
+already: they are met inside the block, and a top that reads the model sees
+them by about that latency too optimistic.
+
+``make views-check`` times each model in a small top and the flat netlist
+with the SPEF and the block's own constraints, both with a
+``BUFx4_ASAP7_75t_R`` at every input and 10 fF at every output, and compares
+the worst slack of every port. The whole check takes about 10 minutes, most
+of it in flat timing, and ``checks/views_selftest.sh`` shows each read-back
+failing on a damaged copy of the views.
+
+.. list-table:: Largest difference, model against flat timing
+   :header-rows: 1
+
+   * - view
+     - setup at inputs
+     - hold at inputs
+     - clock to output, latest
+     - clock to output, earliest
+   * - func SS
+     - -5.7 ps
+     - -5.7 ps
+     - +9.4 ps
+     - -10.3 ps
+   * - func FF
+     - +4.7 ps
+     - -4.5 ps
+     - +8.2 ps
+     - -8.8 ps
+   * - shift SS
+     - +15.3 ps
+     - -13.8 ps
+     - -8.4 ps
+     - +9.9 ps
+   * - shift FF
+     - +11.5 ps
+     - -11.1 ps
+     - -8.5 ps
+     - +8.9 ps
+
+A positive difference means that the model shows more slack than flat
+timing. A model fails the check when any port differs by more than 18 ps.
+The models' arcs start from an ideal edge at each port, while a driver at
+the top sees the port's net as one lumped load. The heaviest port net,
+``test_clk``'s 37 fF, takes a ``BUFx4_ASAP7_75t_R`` about 15 ps longer as a
+lump at SS than as the routed net does in flat timing, and a data port's own
+net adds up to 3 ps. A clock port driver counted into the arcs, the fault
+that the check is there to catch, moves every input arc by 25 ps.
+
+The same comparison with the block's 5% derates in the flat timing shows
+what the models leave out: at SS in func, flat timing has 11 to 46 ps less
+slack than the model at every port. Keep at least that margin at the top
+level, or derate the model's instance there.

@@ -87,15 +87,58 @@ $(BACKEND_OUT)/6_final.odb: $(BACKEND_OUT)/5_3_fillcell.odb
 $(BACKEND_OUT)/6_final.gds: $(BACKEND_OUT)/6_final.odb
 	$(ORFS) $(FINISH_ARGS) do-gds
 
-# Hand-off views: a timing model per corner, the abstract, the constraints,
-# with the netlist, DEF, SPEF, GDS and chain file beside them
-VIEWS_DIR = $(BACKEND_OUT)/views
-views: $(VIEWS_DIR)/tornio_pdec_SS.lib $(VIEWS_DIR)/tornio_pdec_FF.lib
+# Hand-off views: the layout, abstract, netlists, parasitics, timing models,
+# top-level constraints and chain definition of the final block
+VIEWS_DIR    = $(BACKEND_OUT)/views
+VIEW_CORNERS = SS FF
+VIEW_MODELS  = $(foreach m,func shift,$(foreach c,$(VIEW_CORNERS),\
+                 $(VIEWS_DIR)/tornio_pdec_$(m)_$(c).lib $(VIEWS_DIR)/tornio_pdec_$(m)_$(c)_hold.lib))
+VIEW_SDCS    = $(foreach m,$(MODES),$(foreach c,$(VIEW_CORNERS),$(VIEWS_DIR)/tornio_pdec_$(m)_$(c).sdc))
+VIEW_FILES   = $(addprefix $(VIEWS_DIR)/tornio_pdec,.gds .v _pg.v .spef .lef .chains) $(VIEW_MODELS) $(VIEW_SDCS)
 
-$(VIEWS_DIR)/tornio_pdec_%.lib: $(BACKEND_OUT)/6_final.odb flow/views.tcl $(SDC_FILES)
+.PHONY: views-check
+views: $(VIEW_FILES)
+
+# The layout, netlist and parasitics as the flow wrote them. ASAP7 has one
+# set of extraction rules, so the one SPEF serves SS, TT and FF.
+$(VIEWS_DIR)/tornio_pdec.gds: $(BACKEND_OUT)/6_final.gds
 	@mkdir -p $(VIEWS_DIR)
-	STAGE_DB=$< SPEF=$(BACKEND_OUT)/6_final.spef CORNER=$* VIEWS_DIR=$(VIEWS_DIR) \
-	  $(OPENROAD) flow/views.tcl
+	cp $< $@
+
+$(VIEWS_DIR)/tornio_pdec.v: $(BACKEND_OUT)/6_final.odb
+	@mkdir -p $(VIEWS_DIR)
+	cp $(BACKEND_OUT)/6_final.v $@
+
+$(VIEWS_DIR)/tornio_pdec.spef: $(BACKEND_OUT)/6_final.odb
+	@mkdir -p $(VIEWS_DIR)
+	cp $(BACKEND_OUT)/6_final.spef $@
+
+# Abstract, netlist with supply pins and chain definition, in one session
+$(VIEWS_DIR)/tornio_pdec.lef $(VIEWS_DIR)/tornio_pdec_pg.v $(VIEWS_DIR)/tornio_pdec.chains &: \
+    $(BACKEND_OUT)/6_final.odb $(CHAIN_FILE) flow/views.tcl flow/setup.tcl
+	VIEW=abstract STAGE_DB=$< CHAIN_FILE=$(CHAIN_FILE) VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/views.tcl
+
+# Timing model, its hold view and the top-level constraints of one mode at
+# one corner, each in a session of its own. Capture takes the func model,
+# so its session writes the constraints only. Shift reads the flow's shift
+# constraints, which leave scan_en free.
+define view_session
+$(VIEWS_DIR)/tornio_pdec_$(1)_$(2).sdc $(if $(filter capture,$(1)),,$(VIEWS_DIR)/tornio_pdec_$(1)_$(2).lib \
+    $(VIEWS_DIR)/tornio_pdec_$(1)_$(2)_hold.lib) &: \
+    $(BACKEND_OUT)/6_final.odb $(3) flow/views.tcl flow/setup.tcl flow/corners.tcl $(SDC_FILES)
+	VIEW=timing MODE=$(1) CORNER=$(2) STAGE_DB=$(BACKEND_OUT)/6_final.odb MODE_SDC=$(3) \
+	  SPEF=$(BACKEND_OUT)/6_final.spef VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/views.tcl
+endef
+
+$(foreach corner,$(VIEW_CORNERS),\
+  $(eval $(call view_session,func,$(corner),constraints/tornio_pdec_func.sdc))\
+  $(eval $(call view_session,capture,$(corner),constraints/tornio_pdec_capture.sdc))\
+  $(eval $(call view_session,shift,$(corner),$(BACKEND_OUT)/shift_flow.sdc)))
+
+# Read every view back: abstract and models in a small top, parasitics,
+# GDS, chains against the netlist, and each model against flat timing
+views-check: views checks/views.sh checks/views.py
+	VIEWS=$(VIEWS_DIR) DB=$(BACKEND_OUT)/6_final.odb SHIFT_SDC=$(BACKEND_OUT)/shift_flow.sdc checks/views.sh
 
 # Trace the chains in the database against the chain file
 .PHONY: check-chains
