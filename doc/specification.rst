@@ -341,6 +341,11 @@ named. With tz(x) the number of trailing zeros of x:
    reset). The first output beat is offered in F + 5, and each further beat
    in the cycle after the one before it is taken.
 
+The count holds for the masks that the mask RAM holds. A scan shift can
+write one random mask word in the first ``clk`` cycles after the clocks
+restart (see the interface specification, section Test mode), and a
+codeword of that profile then decodes with the changed mask.
+
 At N = 1,024 a first attempt that passes offers its first beat 1,818 cycles
 after C. With ``dec_ready`` held high the last beat follows (beats - 1)
 cycles later and the next codeword starts 4 cycles after that, so
@@ -540,8 +545,8 @@ of the mean arrival of its clock.
      - ``test_clk`` through the delay line to the test input of each group
        mux, and of the ring mux
      - adjacent groups at least 400 ps apart at every corner (the flow
-       aims at 440 ps at FF before routing); the ring flops within 20 ps of
-       the mean of group 0
+       aims at 445, 465 and 510 ps at FF before routing); the ring flops
+       within 20 ps of the mean of group 0
 
 Every tree uses BUFx12 (LVT) as root and tree buffer, and no other cell.
 Sinks are clustered at most 16 to a leaf buffer, within 30 um, and each leaf
@@ -567,7 +572,9 @@ until the ring flops' mean meets that of group 0, which also lets the ring
 flops sit anywhere in a group-0 chain. These cells add no hold-buffer area.
 The same cells are put ahead of the test input of groups 1 to 3, one group
 after the other, where the spacing from the group before falls short of
-440 ps at FF. The spacing is measured from the latest flop of one group to
+its target at FF. The targets (445, 465 and 510 ps for groups 1, 2 and 3)
+are 440 ps plus the amount by which the routed spacing came out below the
+estimate from placement in a full run (4, 22 and 67 ps). The spacing is measured from the latest flop of one group to
 the earliest of the next. Both ends include the range of the cells' input
 capacitance, which the timer takes at its low end for the earliest arrival
 and at its high end for the latest. Along the delay line this range alone

@@ -101,15 +101,18 @@ foreach inst [$block getInsts] {
 puts "Moved $moved leaf buffers to the middle of their sinks"
 
 # Move each flop that the builder hung on a branch net far from its driver
-# to the nearest leaf net of the same tree. One such flop sat 65 um from its
-# branch buffer, with 77 ps of clock slew at TT.
+# to the nearest leaf net of the same tree, one that drives flops only. One
+# such flop sat 65 um from its branch buffer, with 77 ps of clock slew at TT.
+# A net that also drives clock gates sits higher in the tree. In the run of
+# record two group-3 flops were moved onto such a net, and the earliest
+# flop of group 3 arrived 130 ps ahead of its group's mean at SS.
 set leaves [dict create]
 foreach inst [$block getInsts] {
   if {[string match clkbuf_* [$inst getName]]} {
     set net [[$inst findITerm Y] getNet]
     set leaf 1
     foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} {
+      if {![$iterm isOutputSignal] && ![tornio::is_flop [[$iterm getInst] getMaster]]} {
         set leaf 0
       }
     }

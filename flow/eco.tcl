@@ -194,7 +194,7 @@ foreach inst [$block getInsts] {
 # incremental global route is opened first, so that it sees every edit.
 global_route -start_incremental
 if {$pass eq "func"} {
-  repair_design
+  tornio::repair_electrical
   repair_timing -setup -repair_tns 100 -skip_last_gasp
 }
 repair_timing -hold -hold_margin $hold_margin
@@ -202,14 +202,17 @@ repair_timing -hold -hold_margin $hold_margin
 # Legalise new and resized cells only. Every other cell is locked, since a
 # cell that moves drags its nets into the reroute.
 set locked {}
+set changed {}
 set added 0
 set resized 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before_masters $name]} {
     incr added
+    lappend changed $inst
   } elseif {[dict get $before_masters $name] ne [[$inst getMaster] getName]} {
     incr resized
+    lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -223,13 +226,37 @@ tornio::connect_supplies
 check_placement
 puts "ECO pass $pass: $added instances added, $resized resized"
 
-# Remove the old wires of every net with a new, moved or resized pin
+# Remove the old wires of every net with a new, moved or resized pin, and of
+# every net of a cell beside a new or resized one. A new cell can take the
+# access point of a neighbour's pin, and the router then stops with DRT-1231
+# on that pin.
+set reach [tornio::dbu 1.0]
+set boxes [lmap inst $changed {$inst getBBox}]
+set neighbours [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach other $boxes {
+    if {[$box xMin] <= [$other xMax] + $reach && [$box xMax] >= [$other xMin] - $reach &&
+        [$box yMin] <= [$other yMax] + $reach && [$box yMax] >= [$other yMin] - $reach} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          dict set neighbours [[$iterm getNet] getName] 1
+        }
+      }
+      break
+    }
+  }
+}
 set touched {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
-  if {![dict exists $before_pins [$net getName]] || [dict get $before_pins [$net getName]] ne [pin_places $net]} {
+  if {![dict exists $before_pins [$net getName]] || [dict get $before_pins [$net getName]] ne [pin_places $net] ||
+      ([dict exists $neighbours [$net getName]] && [$net getSigType] ne "CLOCK")} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -250,7 +277,17 @@ if {[llength $touched] == 0} {
 
 puts "ECO pass $pass: routing [llength $touched] nets again: [lrange [lsort $touched] 0 19]"
 set route_start [clock seconds]
-detailed_route -output_drc $::env(SCRATCH)/eco_drc_$pass.rpt -droute_end_iter 64 -verbose 1
+
+# Keep the input routing if the router stops. On the run of record's
+# database it stopped twice with DRT-1231 (a scan enable pin of an untouched
+# flop without an access point), also with the neighbours' nets rerouted,
+# and the flow must still reach sign-off, which then judges the misses.
+if {[catch {detailed_route -output_drc $::env(SCRATCH)/eco_drc_$pass.rpt -droute_end_iter 64 -verbose 1} message]} {
+  puts "ECO pass $pass: FAILED, the detailed route stopped ($message); the repairs of this pass are dropped and the routing of its input is kept"
+  file copy -force $::env(STAGE_DB) $output
+  start_pass $next $output $spef
+  exit
+}
 set violations [drt::detailed_route_num_drvs]
 puts "ECO pass $pass: detailed route took [expr {[clock seconds] - $route_start}] s, $violations violations"
 if {$violations > 0} {

@@ -6,7 +6,10 @@ source [file join [file dirname [info script]] scan_groups.tcl]
 
 set project [file dirname [file dirname [file normalize [info script]]]]
 set shift_sdc $project/constraints/tornio_pdec_shift.sdc
-set spacing_target 440.0
+# Aim at 440 ps after routing. The routed spacing at FF came out 4, 22 and
+# 67 ps below this stage's estimate from placement, the more the longer the
+# line, so each pair's target adds that loss.
+set spacing_targets {1 445.0 2 465.0 3 510.0}
 set delay_master HB4xp67_ASAP7_75t_SL
 
 read_db $::env(STAGE_DB)
@@ -152,10 +155,10 @@ if {$ring_cells > 0} {
 }
 
 # Stagger each group until its earliest flop clears the latest of the
-# group before by the target, at the fast corner where the step is shortest
+# group before by its target, at the fast corner where the step is shortest
 for {set group 1} {$group < 4} {incr group} {
   set arrivals [measure $flops]
-  set short [expr {$spacing_target - [spacing $arrivals $group]}]
+  set short [expr {[dict get $spacing_targets $group] - [spacing $arrivals $group]}]
   set count [expr {$short > 0 ? int(ceil($short / $cell_delay)) : 0}]
   puts [format "Group %d: spacing %.1f ps, %d delay cells on its test input" $group [spacing $arrivals $group] $count]
   if {$count > 0} {
