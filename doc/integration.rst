@@ -10,8 +10,8 @@ signed off (see the README).
 Placement
 ---------
 
-The block is a rectangle of 206.1 by 164.7 um (width to height 1.25) at
-P = 32. Its pins sit by edge: the LLR input, ``clk`` and ``rst_n`` on the west,
+The block is a rectangle of 206.496 by 164.970 um (width to height 1.252)
+at P = 32. Its pins sit by edge: the LLR input, ``clk`` and ``rst_n`` on the west,
 the decoded output on the east, the register ring on the north, and the test
 ports on the south. Place it with the LLR pins facing the demapper, because
 the LLR inputs have only 400 ps of budget.
@@ -21,7 +21,10 @@ The block uses M1 to M7 for signals. One third of the M7 tracks, as 33 strips
 that cross the block. M8 and M9 carry the block's supply mesh. Each supply is
 fed from the bumps above the block, a 50 um array with VDD and VSS in a
 checkerboard and the first bump at (25, 25) um from the block's lower-left
-corner, through the M9 straps under each 20 um pad.
+corner, through the M9 straps under each 20 um pad. Sign-off takes each
+bump's feed point on the M9 strap of its net nearest the bump
+(``signoff/tornio_pdec.bumps.toml``), so those points lie a few um from the
+bump centres.
 
 Clocks and resets
 -----------------
@@ -86,17 +89,24 @@ Scan
 
 The block has sixteen scan chains, ``scan_in[c]`` to ``scan_out[c]``, four in
 each of the four shift-clock groups. The block's own delay line, 17 SLVT
-HB4xp67 cells a step, clocks the groups about 1.04 ns apart at the slow corner
-and 0.59 ns apart at the fast one (mean group arrivals after the clock trees, second backend pass),
-so the tester applies ``scan_in`` and strobes ``scan_out`` 2.5 ns after the
-mean shift-clock edge. Hold every clock still while ``scan_en`` changes.
+HB4xp67 cells a step, and a few delay cells at each group mux's test input
+stagger the groups. In the run of record the latest flop of one group and
+the earliest of the next were 579 to 751 ps apart at the slow corner and 371
+to 456 ps apart at the fast one (own final check). The tester applies
+``scan_in`` and strobes ``scan_out`` 2.5 ns after the shift-clock edge at the
+block's reference register, as the shift constraints of the views give it.
+Hold every clock still while ``scan_en`` changes. After a shift, rewrite
+every mask word before a codeword is decoded (interface specification,
+section Test mode), because the first ``clk`` edges after a shift can write
+one random word into the frozen-mask RAM.
 
 The chain definition file ``tornio_pdec.chains`` is a hand-off view beside the
 routed block. For each chain it gives the ports and the length, and for each
 cell its position from ``scan_in``, whether it holds the complement of the bit
 shifted in (the scan flop has only QN), its master and its instance. A chain
-whose length is odd delivers its data inverted at ``scan_out``. Chain 0 starts
-with the 109 flops on the ring clock.
+whose length is odd delivers its data inverted at ``scan_out``. Each chain
+starts and ends near the scan ports on the south edge. The 109 flops on the
+ring clock lie together in chain 0 in the run of record.
 
 Views
 -----

@@ -193,6 +193,71 @@ reaches the clock tree and routing.
      - 58,828
      - 7,704.7
      - `signoff_clean.rst`
+   * - closure trial A
+     - global route
+     - 32
+     - -0.01
+     - 0
+     -
+     -
+     - +11.2 SS (func)
+     - 0 (18.5%)
+     -
+     -
+     -
+     - `closure_trials.rst`
+   * - closure trial B
+     - global route
+     - 32
+     - +1.2
+     - 0
+     -
+     -
+     - +10.2 SS (func)
+     - 0
+     -
+     -
+     -
+     - `closure_trials.rst`
+   * - first closure run (6660f63)
+     - sign-off
+     - 32
+     - +8.0
+     - 0
+     - +8.0
+     - +164.3
+     - +4.0 FF (all modes)
+     - 0
+     - 0
+     - 59,528
+     - 7,749.5
+     - `signoff_record.rst`
+   * - run of record (cf5cd60)
+     - sign-off
+     - 32
+     - +7.6
+     - 0
+     - +7.6
+     - +150.0
+     - +5.0 FF (all modes)
+     - 0
+     - 0
+     - 59,479
+     - 7,746.6
+     - `signoff_record.rst`
+   * - trial D (new stagger targets)
+     - detailed route, own check
+     - 32
+     - +0.3 (global route)
+     -
+     -
+     -
+     - +10.1 SS (func, global route)
+     - 0
+     - 0 (router)
+     - 59,538
+     - 7,751.0
+     - `signoff_record.rst`
 
 Figures of the bench come from ``signoff run --only bench``; the latest are in
 the README's table.
