@@ -287,6 +287,36 @@ for {set round 1} {$round <= 2} {incr round} {
     $round $moved $worst $over $port_tolerance]
 }
 
+# Remove the tree buffers that the moves left without a load. In the run of
+# record ten leaf buffers of the LLR input registers' trees drove nothing,
+# and their nets had no parasitics in the hand-off SPEF.
+set removed 0
+for {set pass 0} {$pass < 10} {incr pass} {
+  set idle {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+      lappend idle $inst
+    }
+  }
+  if {[llength $idle] == 0} {
+    break
+  }
+  foreach inst $idle {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+  }
+}
+puts "Removed $removed tree buffers without a load"
+estimate_parasitics -placement
+
 # Read the constraints again, so the port budgets follow the built tree
 set ::clock_tree_built 1
 read_sdc $func_sdc
