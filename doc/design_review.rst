@@ -166,7 +166,7 @@ runs/ give the figures before and after.
    * - 21
      - The ECO stage's detailed route on the routed database reported about 790,000 violations at 30% of its first pass for two rerouted nets, then crashed, so its repairs were off by default and 113 slew misses and the shift hold miss stayed in the layout. The session had extracted the wires before the route: ``extract_parasitics`` rewrote every wire in memory and dropped the router's patches (1,673,096 path points and 95,576 patch rectangles before it, 654,995 and none after), so the router took all 60,595 nets for damaged routing.
      - serious
-     - Every pass reads the SPEF that the pass before it wrote and extracts only after it has written its database. Repairs are on by default, unchanged cells are locked while new ones are legalized, only nets whose pins changed are rerouted, and the stage fails if the router leaves a violation. On the clean rebuild's routed database the router ended at 0 violations in both passes, slew misses fell from 113 to 10 and shift hold went from -56.1 to +20.4 ps at SS.
+     - Every pass reads the SPEF that the pass before it wrote and extracts only after it has written its database. Repairs are on by default, unchanged cells are locked while new ones are legalized, only nets whose pins changed are rerouted, and the stage fails if the router leaves a violation. On the clean rebuild's routed database the router ended at 0 violations in both passes, slew misses fell from 113 to 10 and shift hold went from -56.1 to +20.4 ps at SS. On the first closure run's routed database both passes stopped with DRT-1231 on one untouched scan enable pin, also with the neighbouring nets rerouted (cause not found, open), so a pass whose detailed route stops keeps its input routing.
      - the ECO stage's own summaries; the next run of ``make signoff``
    * - 22
      - The bench's shift run on the routed netlist fails: the shift fills the mask-port registers of the leaf and CRC unit (``ram_enable``, ``ram_write``, ``ram_addr``, write data) with scan data, the SRAM clock gate opens as soon as ``scan_en`` falls, and the synchronous core reset reaches the port only after its synchronizer and ``rst_q``. The first ``clk`` edge wrote a random word to mask address 70 (profile 4, word 6), and codeword 4 of the run then took 3,008 cycles and nine attempts where the schedule gives 890.
