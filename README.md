@@ -84,9 +84,10 @@ views-check` passed 56 read-backs there and failed one. The hand-off SPEF
 had no parasitics for 10 of 61,246 nets: leaf buffers of the LLR input
 registers' trees that drove nothing once those registers were moved to
 balance the port skew. The tree repair now removes such buffers (commit
-after the run). The comparison of the models with flat timing did not
-complete on that database (the check's process ended during flat timing in
-shift at SS, for a reason not found). On the clean rebuild's database every
+after the run). The comparison of the models with flat timing had not
+finished on that database when this was written: its flat timing in shift
+at SS ran for over 30 minutes, so the func figures there are not reported
+either. On the clean rebuild's database every
 view passed, and each model was within 18 ps of flat timing (largest 15.3
 ps, setup at the inputs in shift at SS). The models carry no derates, so the
 top level must keep the 5% OCV margin itself. How to use the views is in the integration notes
