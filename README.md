@@ -17,7 +17,8 @@ The design is **not signed off**. The run of record is one uninterrupted
 `SIGNOFF FAIL`: the bench's shift run fails on the routed netlist (a
 design fault in test mode, review row 22), which also leaves the shift
 workload's power and IR unread, the mutant bar is missed (24 of 30), and
-four old pending rows had nothing left under them, so they are removed. Setup and hold pass in every mode at every
+five old pending rows had nothing left under them, so they are removed.
+Setup and hold pass in every mode at every
 corner, and so do DRC, LVS, routing, IR drop, clocks, crossings,
 equivalence, the bench and coverage. What is still missed stands in
 [signoff/pending](signoff/pending) with its figure and cause.
