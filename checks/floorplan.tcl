@@ -527,20 +527,35 @@ for {set group 0} {$group < 4} {incr group} {
 verdict "largest scan group" [expr {$largest <= 27.0 && $flop_count > 0}] \
   [format "%.2f%%" $largest] "at most 27%"
 
-# Check every flop is a scan flop with its enable on scan_en
+# Check every flop is a scan flop with its enable on scan_en, but for the
+# four mask hold flops, which must stay plain
 puts "Checking the scan flops"
 set plain_flops {}
+set hold_flops {}
 foreach inst $flops {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
-    lappend plain_flops "[plain [$inst getName]] ([[$inst getMaster] getName])"
+  set name [plain [$inst getName]]
+  if {[string match {*u_leaf_crc.mask_hold*} $name]} {
+    lappend hold_flops $inst
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend plain_flops "$name ([[$inst getMaster] getName]) is a scan flop"
+    }
+  } elseif {![string match SDFH* [[$inst getMaster] getName]]} {
+    lappend plain_flops "$name ([[$inst getMaster] getName])"
   }
 }
-verdict "scan flops" [expr {[llength $plain_flops] == 0 && $flop_count > 0}] \
-  "[expr {$flop_count - [llength $plain_flops]}] of $flop_count SDFH" "all" $plain_flops
+if {[llength $hold_flops] != 4} {
+  lappend plain_flops "[llength $hold_flops] mask hold flops"
+}
+set scan_flops [expr {$flop_count - [llength $hold_flops]}]
+verdict "scan flops" [expr {[llength $plain_flops] == 0 && $scan_flops > 0}] \
+  "$scan_flops of $flop_count SDFH, [llength $hold_flops] plain mask hold flops" "all but 4 mask hold flops" $plain_flops
 
 set enable_cache [dict create]
 set unhooked {}
 foreach inst $flops {
+  if {$inst in $hold_flops} {
+    continue
+  }
   set iterm [$inst findITerm SE]
   if {$iterm eq "NULL"} {
     continue
@@ -570,7 +585,6 @@ foreach inst $flops {
     lappend unhooked "[plain [$inst getName]]/SE $reason"
   }
 }
-set scan_flops [expr {$flop_count - [llength $plain_flops]}]
 verdict "scan enables on scan_en" [expr {[llength $unhooked] == 0 && $scan_flops > 0}] \
   "[expr {$scan_flops - [llength $unhooked]}] of $scan_flops" "all" $unhooked
 

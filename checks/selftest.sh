@@ -22,7 +22,7 @@ verdict() {
 mkdir -p "$work" || exit 1
 
 # Find a placed database to damage
-flow_db=$root/build/flow/results/asap7/tornio_pdec/p64/3_place.odb
+flow_db=$root/build/flow/results/asap7/tornio_pdec/ci-p32/3_stitch.odb
 source_db=${SOURCE_DB:-$root/build/checks/3_place.odb}
 if [ -z "${SOURCE_DB:-}" ] && [ ! -f "$source_db" ] && [ -f "$flow_db" ]; then
   mkdir -p "$(dirname "$source_db")"
@@ -46,6 +46,7 @@ floorplan_cases=(
   "clock_source|flops on a group clock"
   "scan_enable|scan enables on scan_en"
   "plain_flop|scan flops"
+  "hold_scan|scan flops"
   "slvt|SLVT share"
 )
 

@@ -171,5 +171,5 @@ runs/ give the figures before and after.
    * - 22
      - The bench's shift run on the routed netlist fails: the shift fills the mask-port registers of the leaf and CRC unit (``ram_enable``, ``ram_write``, ``ram_addr``, write data) with scan data, the SRAM clock gate opens as soon as ``scan_en`` falls, and the synchronous core reset reaches the port only after its synchronizer and ``rst_q``. The first ``clk`` edge wrote a random word to mask address 70 (profile 4, word 6), and codeword 4 of the run then took 3,008 cycles and nine attempts where the schedule gives 890.
      - serious
-     - Open. The RTL fix is to hold the mask RAM's clock enable low until the core reset has acted after test mode, or to reset the mask port directly in test mode. Until then the interface specification requires every mask word to be rewritten after a shift.
-     - gate-level bench run ``shift`` on the final netlist (listed miss)
+     - Four plain flops in the leaf and CRC unit (``mask_hold``) load ones while ``scan_en`` is high and shift in zeros afterwards, and the mask RAM's clock enable is held low while the last is set. That covers the four ``clk`` edges that the core reset needs to clear the port (two synchronizer stages, ``rst_q``, the port register), provided ``rst_n`` is asserted as the clocks restart, which the interface specification now requires. The flops stay off the scan chains and are the only plain flops, which the own floorplan check counts.
+     - gate-level bench run ``shift`` on the final netlist of the next run of ``make signoff``

@@ -95,10 +95,10 @@ the earliest of the next were 579 to 751 ps apart at the slow corner and 371
 to 456 ps apart at the fast one (own final check). The tester applies
 ``scan_in`` and strobes ``scan_out`` 2.5 ns after the shift-clock edge at the
 block's reference register, as the shift constraints of the views give it.
-Hold every clock still while ``scan_en`` changes. After a shift, rewrite
-every mask word before a codeword is decoded (interface specification,
-section Test mode), because the first ``clk`` edges after a shift can write
-one random word into the frozen-mask RAM.
+Hold every clock still while ``scan_en`` changes. After a shift, assert
+``rst_n`` before the clocks restart and hold it for at least four ``clk``
+cycles (interface specification, section Test mode). The frozen masks are
+then kept.
 
 The chain definition file ``tornio_pdec.chains`` is a hand-off view beside the
 routed block. For each chain it gives the ports and the length, and for each

@@ -453,9 +453,10 @@ clock group g. The scan flops have only an inverted output, so a chain
 inverts at some of its cells; the chain definition file lists each
 inversion.
 
-A shift leaves the shifted data in the mask port of the frozen-mask RAM, and
-the first ``clk`` edges after the clocks restart, before the synchronized
-core reset reaches that port, can write one random word into the RAM. No
-reset restores it, so after a shift you must rewrite every mask word before
-a codeword is decoded. The other macros are written before they are read,
-so they need nothing.
+After a shift every scan flop holds scan data, so you must reset both domains
+before the block is used again. Assert ``rst_n`` before the clocks restart
+and keep it asserted for at least four ``clk`` cycles. The mask port of the
+frozen-mask RAM stays shut for the first four ``clk`` cycles after
+``scan_en`` falls, which is as long as the synchronized reset takes to clear
+it, so the masks written before the shift are kept. The other macros are
+written before they are read, so their contents do not matter.

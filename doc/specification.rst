@@ -341,10 +341,9 @@ named. With tz(x) the number of trailing zeros of x:
    reset). The first output beat is offered in F + 5, and each further beat
    in the cycle after the one before it is taken.
 
-The count holds for the masks that the mask RAM holds. A scan shift can
-write one random mask word in the first ``clk`` cycles after the clocks
-restart (see the interface specification, section Test mode), and a
-codeword of that profile then decodes with the changed mask.
+The count holds for the masks that the mask RAM holds. The masks survive a
+scan shift when the core reset is asserted as the clocks restart (interface
+specification, section Test mode).
 
 At N = 1,024 a first attempt that passes offers its first beat 1,818 cycles
 after C. With ``dec_ready`` held high the last beat follows (beats - 1)
@@ -513,6 +512,15 @@ requirement without hold buffers.
 Clock gates are explicit, with the test enable on ``scan_en``. The SRAM clock
 gates are the exception: their enable is forced low while ``scan_en`` is
 high, so no macro is clocked in shift and no macro input is a shift path.
+
+A shift leaves scan data in the mask RAM's port registers, and the core reset
+needs four ``clk`` edges to clear them (two synchronizer stages, the leaf and
+CRC unit's reset register and the port register). Four plain flops in that
+unit (``mask_hold``) load ones while ``scan_en`` is high and shift in zeros
+afterwards, and the mask RAM's clock enable is held low while the last of
+them is set. They are the only flops off the scan chains, because a scan flop
+would hold chain data after a shift. The mask RAM is therefore not clocked in
+the first four cycles of a capture either.
 
 Clock trees
 ~~~~~~~~~~~

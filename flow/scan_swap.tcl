@@ -15,11 +15,18 @@ set tie_net [odb::dbNet_create $block scan_tie_lo]
 [$tie findITerm $tie_port] connect $tie_net
 
 # Swap each DFFHQN for the SDFH of the same drive by hand, since the
-# twin has two more pins and swapMaster refuses it
+# twin has two more pins and swapMaster refuses it. The mask hold flops of
+# the leaf and CRC unit stay plain: they must load ones during a shift, not
+# chain data.
 set swapped 0
+set held {}
 foreach inst [$block getInsts] {
   set twin [tornio::scan_twin [$inst getMaster]]
   if {$twin eq "NULL"} {
+    continue
+  }
+  if {[string match $tornio::mask_hold_pattern [$inst getName]]} {
+    lappend held $inst
     continue
   }
   set name [$inst getName]
@@ -51,13 +58,13 @@ set left 0
 set unclocked 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {[string match DFF* $master_name]} {
+  if {[string match DFF* $master_name] && $inst ni $held} {
     incr left
   } elseif {[string match SDFH* $master_name] && [[$inst findITerm CLK] getNet] eq "NULL"} {
     incr unclocked
   }
 }
-puts "Swapped $swapped flops to scan flops, $left plain flops left, $unclocked without a clock"
-if {$left > 0 || $unclocked > 0} {
+puts "Swapped $swapped flops to scan flops, kept [llength $held] mask hold flops plain, $left other plain flops left, $unclocked without a clock"
+if {$left > 0 || $unclocked > 0 || [llength $held] != 4} {
   error "scan swap incomplete"
 }

@@ -19,6 +19,9 @@ namespace eval tornio {
   variable keep_masters {HB*xp67_*}
   variable keep_names {*u_mux.u_mux *u_mux.u_select_inv}
   variable keep_net_pins {*u_mux.u_select_inv}
+
+  # Plain flops that load ones during a shift and stay off the scan chains
+  variable mask_hold_pattern {*u_leaf_crc.mask_hold*}
 }
 
 proc tornio::block {} {

@@ -105,10 +105,20 @@ module pdec_leaf_crc
       ram_addr <= fetch ? fetch_addr : mask_index;
     end
 
+  // Hold the mask port shut for four clocks after a shift
+  // A shift leaves scan data in the port registers, and the core reset takes
+  // four clocks to clear them (two synchronizer stages, rst_q, the port
+  // register). These flops stay off the scan chains and load ones while
+  // scan_en is high, so a random word never reaches the RAM.
+  logic [3:0] mask_hold;
+
+  always_ff @(posedge clk)
+    mask_hold <= scan_en ? 4'b1111 : {mask_hold[2:0], 1'b0};
+
   pdec_ram_128x64 u_mask_ram (
     .clk(clk),
     .scan_en(scan_en),
-    .ce(ram_enable),
+    .ce(ram_enable & ~mask_hold[3]),
     .we(ram_write),
     .addr(ram_addr),
     .wdata(ram_wdata),

@@ -158,6 +158,32 @@ switch $damage {
     }
     move_to $flop $x $y
   }
+  hold_scan {
+    # Put a scan flop in place of one mask hold flop
+    set inst ""
+    foreach candidate [$block getInsts] {
+      if {[string match {*u_leaf_crc.mask_hold*} [plain [$candidate getName]]]} {
+        set inst $candidate
+        break
+      }
+    }
+    if {$inst eq ""} {
+      error "no mask hold flop in $::env(DB)"
+    }
+    set name [$inst getName]
+    lassign [$inst getLocation] x y
+    set pins {}
+    foreach pin {CLK D QN} {
+      lappend pins $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set flop [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R] $name]
+    foreach {pin net} $pins {
+      [$flop findITerm $pin] connect $net
+    }
+    [$flop findITerm SE] connect [[$block findBTerm scan_en] getNet]
+    move_to $flop $x $y
+  }
   slvt {
     # Swap every cell that has an SLVT twin and may be changed
     set swapped 0
