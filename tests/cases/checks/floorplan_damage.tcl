@@ -89,14 +89,15 @@ switch $damage {
     $block setDieArea [odb::Rect x 0 0 [$die xMax] [$die xMax]]
   }
   utilization {
-    # Add decap cells worth 5% of the core
+    # Add buffers worth 5% of the core. Decap cells would not count, since
+    # the check leaves out the decap and fill of a routed database.
     set core [$block getCoreArea]
-    set master [[ord::get_db] findMaster DECAPx10_ASAP7_75t_R]
+    set master [[ord::get_db] findMaster BUFx10_ASAP7_75t_R]
     set count [expr {int(0.05 * [$core dx] * [$core dy] / ([$master getWidth] * [$master getHeight]))}]
     for {set index 0} {$index < $count} {incr index} {
-      odb::dbInst_create $block $master damage_decap_$index
+      odb::dbInst_create $block $master damage_buffer_$index
     }
-    puts "Added $count decap cells"
+    puts "Added $count buffers"
   }
   routing_layer {
     # Allow signal routing up to M9
