@@ -1,0 +1,65 @@
+Mutant bar
+==========
+
+Sign-off draws 30 mutants over all modules (26 must be caught) and 20 more in
+control logic (14 must be caught). The main draw has stayed at 24 of 30
+through three rounds of better tests. The control draw passes. Every figure
+below is from ``make mutants`` (``signoff run ... --only mutants``) at the
+commit named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - bench change
+     - main draw
+     - control draw
+   * - cb4aab0
+     - capture run, a ring write while an access is pending, checks aimed at
+       the first survivors
+     - 23 of 30
+     - 15 of 20
+   * - 9bfe9e9
+     - sparse-profile vectors that run the flip list out and pass at
+       attempt 9
+     - 24 of 30
+     - 15 of 20
+   * - 54c9e6d
+     - first output beat of every codeword checked at its exact cycle, from
+       the schedule in the specification (section Cycle count)
+     - 24 of 30
+     - 17 of 20
+   * - e7bf040
+     - none (mask RAM hold after a shift, in the RTL)
+     - 24 of 30
+     - 17 of 20
+
+The cycle-exact check was the third attempt. It was aimed at the survivors
+that could at worst stall the decoder for a cycle, since a stall moves the
+first output beat. None of the six main-draw survivors stalls it, so the
+check caught two control mutants that change only timing and none of the
+main draw.
+
+Survivors
+---------
+
+Two more main-draw mutants (15 and 19) are set aside by sign-off, because
+they change only a RAM clock gate while ``scan_en`` is high. The six that
+survive are listed with their reasons in the testbench guide, section What
+the bench does not reach. In short:
+
+- A term of bit 10 in the flip-list comparison for entry 4. Entry 4 never
+  holds a metric with bit 10 set.
+- ``leaf`` inverted in ``next_info``, and ``next_info[0]`` stuck at 0 in
+  ``in_flight``. The sum that ``leaf_allow`` compares with 8 never reaches 8
+  with or without either mutant.
+- A position bit of flip-list entry 11. No attempt takes an entry past 7.
+- A stage of the shift-clock delay line. The RTL has no chains, and the
+  reset after a shift restores every state that an output depends on.
+- Bit 0 of the first write-data byte of the ring node, inverted on every
+  field load. A well-formed write loads it an even number of times, and
+  other frames are dropped.
+
+No port shows any of them, so the row ``tornio_pdec:mutants:all`` stays in
+``signoff/pending`` with 24 of 30. It keeps a release from being cut, since
+the release bars allow nothing open.
