@@ -8,9 +8,11 @@ set project [file dirname [file dirname $script]]
 set func_sdc $project/constraints/tornio_pdec_func.sdc
 set shift_sdc $::env(SHIFT_FLOW_SDC)
 set hold_margin 10
+set route_retries 2
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
-# Each pass runs in a session of its own: func, then shift, then the finish.
+# Each pass runs in a session of its own: extraction of the input, func,
+# shift, then the finish. The session that make starts only runs the others.
 # OpenSTA cannot replace a port delay that has a reference pin, so one session
 # cannot read both modes' constraints. Extraction rewrites every wire of the
 # block in memory and drops the detailed router's patches (95,576 on the clean
@@ -18,19 +20,52 @@ set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 # the router then takes every net for damaged routing. The parasitics of a
 # pass's input come from a SPEF written by an extraction session of its own,
 # or by the pass before, after it had written its database.
-set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : "func"}]
-set next [dict get {func shift shift finish finish "" extract ""} $pass]
-puts "ECO pass: $pass"
+set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : ""}]
 
-read_db $::env(STAGE_DB)
-set block [tornio::block]
-
+# A pass that exits with status 3 was stopped by the detailed router with
+# DRT-1231 and has written the pins without an access point. It then runs
+# again in a new session, because the router is not reused after it has
+# thrown, and the failed session has ended, so its memory is free again.
 proc start_pass {pass input spef} {
   set ::env(ECO_PASS) $pass
   set ::env(STAGE_DB) $input
   set ::env(ECO_SPEF) $spef
-  exec [info nameofexecutable] -no_init -no_splash -threads $::threads -exit $::script >@ stdout 2>@ stderr
+  for {set attempt 0} {$attempt <= $::route_retries} {incr attempt} {
+    set ::env(ECO_ATTEMPT) $attempt
+    set status [catch {
+      exec [info nameofexecutable] -no_init -no_splash -threads $::threads -exit $::script >@ stdout 2>@ stderr
+    } message options]
+    if {$status == 0} {
+      return
+    }
+    set code [dict get $options -errorcode]
+    if {[lindex $code 0] ne "CHILDSTATUS" || [lindex $code 2] != 3} {
+      return -options $options $message
+    }
+    puts "ECO pass $pass: starting again, attempt [expr {$attempt + 1}]"
+  }
+  error "ECO pass $pass: asked to run again after $::route_retries retries"
 }
+
+# Extract the routed input, then run the passes
+if {$pass eq ""} {
+  if {[info exists ::env(ECO_SPEF)]} {
+    set spef $::env(ECO_SPEF)
+  } else {
+    set spef $::env(SCRATCH)/eco_input.spef
+    puts "Extracting $::env(STAGE_DB)"
+    start_pass extract $::env(STAGE_DB) $spef
+  }
+  start_pass func $::env(STAGE_DB) $spef
+  exit
+}
+
+set next [dict get {extract "" func shift shift finish finish ""} $pass]
+set attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 0}]
+puts "ECO pass: $pass, attempt $attempt"
+
+read_db $::env(STAGE_DB)
+set block [tornio::block]
 
 proc extract {spef} {
   define_process_corner -ext_model_index 0 X
@@ -138,16 +173,7 @@ if {$pass eq "finish"} {
   exit
 }
 
-# Extract the routed input in a session of its own
-set spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : ""}]
-if {$spef eq ""} {
-  set spef $::env(SCRATCH)/eco_input.spef
-  puts "Extracting $::env(STAGE_DB)"
-  set ::env(ECO_PASS) extract
-  set ::env(ECO_SPEF) $spef
-  exec [info nameofexecutable] -no_init -no_splash -threads $::threads -exit $::script >@ stdout 2>@ stderr
-}
-
+set spef $::env(ECO_SPEF)
 tornio::read_corners {{slow SS} {fast FF}}
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
@@ -226,10 +252,41 @@ tornio::connect_supplies
 check_placement
 puts "ECO pass $pass: $added instances added, $resized resized"
 
-# Remove the old wires of every net with a new, moved or resized pin, and of
-# every net of a cell beside a new or resized one. A new cell can take the
-# access point of a neighbour's pin, and the router then stops with DRT-1231
-# on that pin.
+# The nets of pins named as the router prints them (instance/pin)
+proc pin_nets {block pins} {
+  set nets [dict create]
+  foreach pin $pins {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      dict set nets [[$iterm getNet] getName] 1
+    }
+  }
+  return $nets
+}
+
+# Read the pins that stopped the router of an earlier attempt
+set access_file $::env(SCRATCH)/eco_access_$pass.pins
+set access_pins {}
+set access_nets [dict create]
+if {$attempt > 0} {
+  set channel [open $access_file]
+  set access_pins [split [string trim [read $channel]] \n]
+  close $channel
+  set access_nets [pin_nets $block $access_pins]
+  puts "ECO pass $pass: [llength $access_pins] pins without an access point, on nets [dict keys $access_nets]"
+}
+
+# Remove the old wires of every net with a new, moved or resized pin, of
+# every net of a cell beside a new or resized one, and of every net on a pin
+# that stopped an earlier attempt. A new cell can take the access point of a
+# neighbour's pin, and the router then stops with DRT-1231 on that pin. It
+# also stops on pins of untouched cells far from any edit (a flop's SE on the
+# closure database), and routes their nets once the old wires are gone.
 set reach [tornio::dbu 1.0]
 set boxes [lmap inst $changed {$inst getBBox}]
 set neighbours [dict create]
@@ -256,7 +313,8 @@ foreach net [$block getNets] {
     continue
   }
   if {![dict exists $before_pins [$net getName]] || [dict get $before_pins [$net getName]] ne [pin_places $net] ||
-      ([dict exists $neighbours [$net getName]] && [$net getSigType] ne "CLOCK")} {
+      ([dict exists $neighbours [$net getName]] && [$net getSigType] ne "CLOCK") ||
+      [dict exists $access_nets [$net getName]]} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -278,12 +336,39 @@ if {[llength $touched] == 0} {
 puts "ECO pass $pass: routing [llength $touched] nets again: [lrange [lsort $touched] 0 19]"
 set route_start [clock seconds]
 
-# Keep the input routing if the router stops. On the run of record's
-# database it stopped twice with DRT-1231 (a scan enable pin of an untouched
-# flop without an access point), also with the neighbours' nets rerouted,
-# and the flow must still reach sign-off, which then judges the misses.
-if {[catch {detailed_route -output_drc $::env(SCRATCH)/eco_drc_$pass.rpt -droute_end_iter 64 -verbose 1} message]} {
-  puts "ECO pass $pass: FAILED, the detailed route stopped ($message); the repairs of this pass are dropped and the routing of its input is kept"
+# Keep a copy of the router's messages, which name the pins it stops on
+set route_log $::env(SCRATCH)/eco_route_$pass.log
+set route_command [list detailed_route -output_drc $::env(SCRATCH)/eco_drc_$pass.rpt -droute_end_iter 64 -verbose 1]
+if {[catch {tee -file $route_log $route_command} message]} {
+  set channel [open $route_log]
+  set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+  close $channel
+  set stopped [lsort -unique [lmap {line pin} $found {set pin}]]
+  puts "ECO pass $pass: the detailed route stopped after [expr {[clock seconds] - $route_start}] s ($message),\
+    pins without an access point: [join $stopped]"
+
+  # Run the pass again with the wires of these pins' nets removed. A pin
+  # whose net was routed again already would stop the retry the same way.
+  set fresh {}
+  foreach pin $stopped {
+    foreach name [dict keys [pin_nets $block [list $pin]]] {
+      if {$name ni $touched} {
+        lappend fresh $pin
+      }
+    }
+  }
+  if {[llength $fresh] > 0 && $attempt < $route_retries} {
+    set channel [open $access_file w]
+    puts $channel [join [lsort -unique [concat $access_pins $fresh]] \n]
+    close $channel
+    puts "ECO pass $pass: running again with the nets of [llength $fresh] more pins rerouted, see $access_file"
+    exit 3
+  }
+
+  # Keep the input routing once the retries are spent, so that the flow
+  # still reaches sign-off, which then judges the misses
+  puts "ECO pass $pass: FAILED after [expr {$attempt + 1}] attempts, the repairs of this pass are dropped\
+    and the routing of its input is kept"
   file copy -force $::env(STAGE_DB) $output
   start_pass $next $output $spef
   exit
