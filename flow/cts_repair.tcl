@@ -224,20 +224,37 @@ foreach cell $port_cells {
 set clk_mean [late_mean $clk_flops]
 puts [format "%d port registers of clk, mean flop arrival %.1f ps" [llength $port_regs] $clk_mean]
 
-set root_nets [dict create]
-foreach net [$block getNets] {
-  set driver [driver_iterm $net]
-  if {$driver eq "NULL" || ![regexp {^(BUF|CKBUF)} [[[$driver getInst] getMaster] getName]] ||
-      ![regexp {^(clknet|delaynet)_} [$net getName]]} {
-    continue
+# Only leaf nets that drive flops alone take a port register, and none past
+# the cluster size. A trunk net spans the tree's whole reach, and a register
+# moved onto one in the run at commit e7bf040 raised its clock slew to
+# 66 ps at TT and made a leaf below it 80 ps late.
+set port_leaf_sinks 16
+proc leaf_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {![regexp {^(SDFH|DFFHQN)} [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
   }
-  set inst [$driver getInst]
-  set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
-  lassign [$inst getLocation] x y
-  dict lappend root_nets [tornio::tree_root $net] [list $net $x $y $arrival]
+  return 1
 }
 
 for {set round 1} {$round <= 2} {incr round} {
+  set root_nets [dict create]
+  foreach net [$block getNets] {
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL" || ![regexp {^(BUF|CKBUF)} [[[$driver getInst] getMaster] getName]] ||
+        ![regexp {^(clknet|delaynet)_} [$net getName]] || ![leaf_net $net]} {
+      continue
+    }
+    set inst [$driver getInst]
+    set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+    lassign [$inst getLocation] x y
+    dict lappend root_nets [tornio::tree_root $net] [list $net $x $y $arrival]
+  }
+
   set moved 0
   foreach inst $port_regs {
     set pin [get_pins [$inst getName]/CLK]
@@ -257,7 +274,8 @@ for {set round 1} {$round <= 2} {incr round} {
     set choice_error [expr {abs($error)}]
     foreach entry [dict get $root_nets $root] {
       lassign $entry candidate x y arrival
-      if {abs($x - $reg_x) + abs($y - $reg_y) > $port_reach} {
+      if {abs($x - $reg_x) + abs($y - $reg_y) > $port_reach ||
+          [llength [$candidate getITerms]] > $port_leaf_sinks} {
         continue
       }
       set expected [expr {abs($arrival + $wire - $clk_mean)}]
