@@ -193,10 +193,10 @@ foreach gate $gates {
 # port budgets count from that mean, and the tree builder leaves registers
 # at the west edge, far from the tree's centre, over 50 ps late at SS. Each
 # one far from the mean moves to a net of its own tree whose driver
-# arrival gives the mean, within 30 um, since a longer wire breaks the
+# arrival gives the mean, within 40 um, since a longer wire breaks the
 # clock slew limit.
 set port_tolerance 25.0
-set port_reach [tornio::dbu 30]
+set port_reach [tornio::dbu 40]
 set clk_flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]] && ![tornio::ring_clock [[$inst findITerm CLK] getNet]]} {
@@ -224,21 +224,25 @@ foreach cell $port_cells {
 set clk_mean [late_mean $clk_flops]
 puts [format "%d port registers of clk, mean flop arrival %.1f ps" [llength $port_regs] $clk_mean]
 
-# Only leaf nets that drive flops alone take a port register, and none past
-# the cluster size. A trunk net spans the tree's whole reach, and a register
-# moved onto one in the run at commit e7bf040 raised its clock slew to
-# 66 ps at TT and made a leaf below it 80 ps late.
-set port_leaf_sinks 16
-proc leaf_net {net} {
+# A port register moves only to a net of at most 16 sinks whose pins, the
+# register's among them, span at most 60 um. A trunk net spans the tree's
+# whole reach, and a register moved onto one in the run at commit e7bf040
+# (165 um, 12 sinks) raised its clock slew to 66 ps at TT and made a leaf
+# below it 80 ps late.
+set port_net_sinks 16
+set port_net_span [tornio::dbu 60]
+set port_relocate_reach [tornio::dbu 80]
+set port_short_wire 3.0
+proc net_span {net x y} {
+  set xs [list $x]
+  set ys [list $y]
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    if {![regexp {^(SDFH|DFFHQN)} [[[$iterm getInst] getMaster] getName]]} {
-      return 0
-    }
+    lassign [[$iterm getInst] getLocation] pin_x pin_y
+    lappend xs $pin_x
+    lappend ys $pin_y
   }
-  return 1
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
 for {set round 1} {$round <= 2} {incr round} {
@@ -246,7 +250,7 @@ for {set round 1} {$round <= 2} {incr round} {
   foreach net [$block getNets] {
     set driver [driver_iterm $net]
     if {$driver eq "NULL" || ![regexp {^(BUF|CKBUF)} [[[$driver getInst] getMaster] getName]] ||
-        ![regexp {^(clknet|delaynet)_} [$net getName]] || ![leaf_net $net]} {
+        ![regexp {^(clknet|delaynet)_} [$net getName]]} {
       continue
     }
     set inst [$driver getInst]
@@ -275,7 +279,8 @@ for {set round 1} {$round <= 2} {incr round} {
     foreach entry [dict get $root_nets $root] {
       lassign $entry candidate x y arrival
       if {abs($x - $reg_x) + abs($y - $reg_y) > $port_reach ||
-          [llength [$candidate getITerms]] > $port_leaf_sinks} {
+          [llength [$candidate getITerms]] > $port_net_sinks ||
+          [net_span $candidate $reg_x $reg_y] > $port_net_span} {
         continue
       }
       set expected [expr {abs($arrival + $wire - $clk_mean)}]
@@ -284,9 +289,37 @@ for {set round 1} {$round <= 2} {incr round} {
         set choice_error $expected
       }
     }
+    # Place a register that no net in reach would bring within the port
+    # skew limit beside the driver of a net up to 80 um away. In the run at
+    # e7bf040, beat_last sat at the west edge 63.5 ps late, and its only
+    # group-0 leaf within 60 um was its own.
+    set place_at ""
+    if {$choice_error > 2 * $port_tolerance} {
+      foreach entry [dict get $root_nets $root] {
+        lassign $entry candidate x y arrival
+        if {abs($x - $reg_x) + abs($y - $reg_y) > $port_relocate_reach ||
+            [llength [$candidate getITerms]] > $port_net_sinks ||
+            [net_span $candidate $x $y] > $port_net_span} {
+          continue
+        }
+        set expected [expr {abs($arrival + $port_short_wire - $clk_mean)}]
+        if {$expected < $choice_error} {
+          set choice $candidate
+          set choice_error $expected
+          set place_at [list $x $y]
+        }
+      }
+    }
     if {$choice ne "" && $choice ne $net} {
       $clock_iterm disconnect
       $clock_iterm connect $choice
+      if {$place_at ne ""} {
+        $inst setLocation {*}$place_at
+        $inst setPlacementStatus PLACED
+        puts [format "Port register %s placed beside the driver of %s, %.0f um away" \
+          [tornio::plain [$inst getName]] [$choice getName] \
+          [expr {(abs([lindex $place_at 0] - $reg_x) + abs([lindex $place_at 1] - $reg_y)) / double([tornio::dbu 1])}]]
+      }
       incr moved
     }
   }
