@@ -95,12 +95,55 @@ foreach clock [all_clocks] {
   }
 }
 
+# Leave out the inputs that select the group clocks. In shift the flow's
+# constraints leave scan_en free, and OpenSTA's slack query on it did not
+# end within 30 minutes, because it selects the clock at every group mux.
+# The model gives such a port no arc either.
+set clock_selects {}
+if {$side eq "flat"} {
+  set select_pins [get_pins -quiet -hierarchical {*_mux.u_mux/A2 *_mux.u_mux/B2}]
+  if {[llength $select_pins] == 0} {
+    puts "ERROR no clock mux select pin found"
+    exit 1
+  }
+  # Trace back from the select pins through the gates ahead of them
+  set frontier $select_pins
+  set seen {}
+  for {set level 0} {$level < 30 && [llength $frontier] > 0} {incr level} {
+    set next {}
+    foreach pin $frontier {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq "" || [get_full_name $net] in $seen} {
+        continue
+      }
+      lappend seen [get_full_name $net]
+      foreach port [get_ports -quiet -of_objects $net] {
+        lappend clock_selects [get_full_name $port]
+      }
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set cell [get_cells -of_objects $driver]
+        if {![regexp {^(SDF|DFF|ICG|DHL|DLL|fake)} [get_property $cell ref_name]]} {
+          lappend next {*}[get_pins -quiet -of_objects $cell -filter "direction == input"]
+        }
+      }
+    }
+    set frontier $next
+  }
+  set clock_selects [lsort -unique $clock_selects]
+  puts "Clock select inputs, not timed: [lsort -unique $clock_selects]"
+}
+
 set channel [open $::env(OUT) w]
 puts $channel "port\tdirection\tsetup\thold\tbound"
 set count 0
 foreach name [lsort -dictionary [lmap port [get_ports *] {get_name $port}]] {
   set port [get_ports $name]
   set direction [get_property $port direction]
+  if {$name in $clock_selects} {
+    puts $channel "$name\t$direction\t-\t-\t0"
+    incr count
+    continue
+  }
   set setup [slack_of $port max]
   set hold [slack_of $port min]
   set held [expr {[sta::pin_sim_logic_value [sta::get_port_pin $port]] in {0 1}}]
