@@ -258,6 +258,32 @@ reaches the clock tree and routing.
      - 59,538
      - 7,751.0
      - `signoff_record.rst`
+   * - whole run (e7bf040)
+     - sign-off
+     - 32
+     - -6.1
+     - -19.9
+     - -6.1
+     - +151.6
+     - +8.9 FF (all modes)
+     - 0
+     - 0
+     - 59,118
+     - 7,737.3
+     - `signoff_e7bf040.rst`
+   * - ECO stage on the e7bf040 routed database
+     - ECO (own extraction)
+     - 32
+     - +2.55
+     - 0
+     -
+     -
+     - +10.1 FF (func)
+     -
+     - 0 (router)
+     -
+     -
+     - `signoff_e7bf040.rst`
 
 Figures of the bench come from ``signoff run --only bench``; the latest are in
 the README's table.
