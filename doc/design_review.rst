@@ -156,7 +156,7 @@ runs/ give the figures before and after.
    * - 19
      - Clock slew of 88.6 ps at TT on 14 register clock pins (limit 60 ps): the tree builder left the leaf buffer of a small gated tree at its branch point, 45 um from its 12 flops. Port skew of 54.7 ps at SS on 58 of 419 port registers (limit 50 ps): the LLR input registers at the west edge sit far from the tree's centre.
      - moderate
-     - The clock-tree plan of the specification (section Clock trees): clusters of at most 16 sinks within 30 um, each leaf buffer moved to the middle of its sinks, and every port register more than 25 ps from the mean at SS moved to a net of its own tree within 30 um whose driver gives the mean.
+     - The clock-tree plan of the specification (section Clock trees): clusters of at most 16 sinks within 30 um, each leaf buffer moved to the middle of its sinks, and every port register more than 25 ps from the mean at SS moved to a net of its own tree within 30 um whose driver gives the mean. In the run at e7bf040 that step moved ``beat_first`` onto a 165 um trunk net (66.2 ps clock slew at TT) and left ``beat_last`` 80.6 ps late at SS. A candidate net now has at most 16 sinks spanning at most 60 um within 40 um, and a register still over 50 ps is placed beside the driver of a net up to 80 um away (largest error at placement 79.7 to 33.2 ps on that database).
      - sign-off clock checks (slew at TT, port skew at every corner)
    * - 20
      - Shift spacing of 445.6, 386.4 and 369.1 ps at FF (at least 400 ps). The spread of a group's arrivals grows with its index for two reasons. The timer takes the input capacitance range of the HB4xp67 cells (0.59 to 0.89 fF) at its low end for the earliest and at its high end for the latest arrival, which separates them by about 5% of the line's delay (31, 60 and 87 ps at the taps of groups 1 to 3 at FF). The trees of groups 2 and 3 are also about 22 ps shorter than those of groups 0 and 1 at FF.
@@ -166,7 +166,7 @@ runs/ give the figures before and after.
    * - 21
      - The ECO stage's detailed route on the routed database reported about 790,000 violations at 30% of its first pass for two rerouted nets, then crashed, so its repairs were off by default and 113 slew misses and the shift hold miss stayed in the layout. The session had extracted the wires before the route: ``extract_parasitics`` rewrote every wire in memory and dropped the router's patches (1,673,096 path points and 95,576 patch rectangles before it, 654,995 and none after), so the router took all 60,595 nets for damaged routing.
      - serious
-     - Every pass reads the SPEF that the pass before it wrote and extracts only after it has written its database. Repairs are on by default, unchanged cells are locked while new ones are legalized, only nets whose pins changed are rerouted, and the stage fails if the router leaves a violation. On the clean rebuild's routed database the router ended at 0 violations in both passes, slew misses fell from 113 to 10 and shift hold went from -56.1 to +20.4 ps at SS. On the first closure run's routed database both passes stopped with DRT-1231 on one untouched scan enable pin, also with the neighbouring nets rerouted (cause not found, open), so a pass whose detailed route stops keeps its input routing.
+     - Every pass reads the SPEF that the pass before it wrote and extracts only after it has written its database. Repairs are on by default, unchanged cells are locked while new ones are legalized, only nets whose pins changed are rerouted, and the stage fails if the router leaves a violation. On the clean rebuild's routed database the router ended at 0 violations in both passes, slew misses fell from 113 to 10 and shift hold went from -56.1 to +20.4 ps at SS. On the first closure run's routed database both passes stopped with DRT-1231 on one untouched scan enable pin, also with the neighbouring nets rerouted (cause not found, open), so a pass whose detailed route stops keeps its input routing. The cause of DRT-1231 is not known, but with the old wires of the named pin's net removed as well the router gets through, so a stopped pass now runs again in a new session with that net rerouted too. On the first closure run's database and on that of e7bf040 the func pass then routed with 0 violations at its second attempt (slew misses 10 to 0 and 107 to 0).
      - the ECO stage's own summaries; the next run of ``make signoff``
    * - 22
      - The bench's shift run on the routed netlist fails: the shift fills the mask-port registers of the leaf and CRC unit (``ram_enable``, ``ram_write``, ``ram_addr``, write data) with scan data, the SRAM clock gate opens as soon as ``scan_en`` falls, and the synchronous core reset reaches the port only after its synchronizer and ``rst_q``. The first ``clk`` edge wrote a random word to mask address 70 (profile 4, word 6), and codeword 4 of the run then took 3,008 cycles and nine attempts where the schedule gives 890.
