@@ -1,7 +1,9 @@
 # Tornio-PDEC
 
 P       ?= 32
-THREADS ?= 8
+# Placement, routing and repair give the same result only at the same thread
+# count: the sign-off run of record uses this one.
+THREADS ?= 12
 CPUS    ?=
 
 FLOW_WORK := $(CURDIR)/build/flow
