@@ -33,6 +33,11 @@ commit named.
      - none (mask RAM hold after a shift, in the RTL)
      - 24 of 30
      - 17 of 20
+   * - ca378a1
+     - none (thread count of the flow); the draw and the verdicts are the
+       same as at e7bf040
+     - 24 of 30
+     - 17 of 20
 
 The cycle-exact check was the third attempt. It was aimed at the survivors
 that could at worst stall the decoder for a cycle, since a stall moves the
@@ -59,6 +64,50 @@ the bench does not reach. In short:
 - Bit 0 of the first write-data byte of the ring node, inverted on every
   field load. A well-formed write loads it an even number of times, and
   other frames are dropped.
+
+At ca378a1 the survivors were read again in the run's own list and in the
+netlist that sign-off simulates (``mutated.v``), to check that each reason
+above answers the mutant as drawn:
+
+.. list-table::
+   :header-rows: 1
+
+   * - number
+     - change as sign-off gives it
+     - what was read
+   * - 1
+     - ``equal_above & a[i]`` stuck at 0 in ``metric_not_above``, in the
+       logic of ``flip_keep_next``
+     - The stuck term is bit 10 of the register of flip-list entry 4, the
+       ``a`` side of the comparison, so it matters only when entry 4 is
+       valid and holds a metric of 1,024 or more. Once entry 4 is valid the
+       list holds the first five information bits' metrics, each at most
+       4 x 3 + 3 + 127 = 142 (penalty total, own penalty, magnitude), and
+       entries only move towards the end.
+   * - 3, 22
+     - ``leaf`` inverted in ``next_info``; ``next_info[0]`` stuck at 0 in
+       ``in_flight``
+     - The bound in the testbench guide: the sum that ``leaf_allow``
+       compares with 8 stays at 7 or less with either mutant.
+   * - 12
+     - the output of delay stage 29 inverted at the input of stage 30
+     - Groups 2 and 3 take the inverted test clock in shift only. The RTL
+       has no chains, the macro clocks are gated off in shift, the mask RAM
+       is held shut for four cycles after it, and the core is in reset
+       until the functional clocks run again.
+   * - 24
+     - bit 3 of the first position of flip-list entry 11 inverted at its
+       register
+     - At the k-th flip attempt k - 1 entries are tried, so the first
+       untried entry is at most entry 7; entry 11 is read only as the
+       taken entry.
+   * - 27
+     - bit 0 of the data-byte-0 case value inverted, in the logic of
+       ``req_wdata``
+     - The inverted value is loaded in every cycle that loads a field:
+       in a write frame once as the inverted data byte 0 and three times as
+       its own inverse, so it ends correct; ``req_wdata`` is read only in a
+       write, and only after the frame has ended.
 
 No port shows any of them, so the row ``tornio_pdec:mutants:all`` stays in
 ``signoff/pending`` with 24 of 30. It keeps a release from being cut, since
