@@ -11,17 +11,17 @@ shift-clock groups.
 
 ![Routed design](runs/layout.png)
 
-The design is **not signed off**. The latest whole run is one uninterrupted
-`make signoff` from a clean checkout at commit e7bf040
-([runs/signoff_e7bf040.rst](runs/signoff_e7bf040.rst)). Its verdict is
-`SIGNOFF FAIL`: setup at SS misses by 6.1 ps on 8 endpoints, 64 pins exceed
-the slew limit at SS, one port register is 80.6 ps off the clock mean and 13
-clock pins have 66.2 ps of slew at TT, and the mutant bar is missed (24 of
-30, open on its row). The ECO stage of that run could not route its
-repairs. Hold in every mode, DRC, LVS, routing, IR drop for both workloads,
-crossings, equivalence, the bench, coverage and every gate-level run pass.
-The fixes of the three failed checks are on main and have not yet been
-through a whole run. The layout picture is of the run of record at cf5cd60.
+The design is **not signed off**. The run of record is one uninterrupted
+`make signoff` from a clean checkout at commit ca378a1
+([runs/signoff_ca378a1.rst](runs/signoff_ca378a1.rst)). Its verdict is
+`SIGNOFF OPEN` with 27 checks passed: only the mutant bar is open (24 of 30
+caught, 26 needed), on its row in `signoff/pending`. Worst setup +3.5 ps
+(func, SS), worst hold +9.9 ps (func, FF), clock slew 34.0 ps, port skew
+37.2 ps, IR drop VDD 1.69% / VSS 2.02% (peak decode) and 0.65% / 0.83%
+(shift), router and DRC violations 0, LVS pass, every own check passed. The
+table below still gives the figures of the earlier run at e7bf040; the run
+record at ca378a1 has the current ones. The layout picture is of the run at
+ca378a1.
 
 ## Targets and measured figures
 
