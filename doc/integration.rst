@@ -90,9 +90,12 @@ Scan
 The block has sixteen scan chains, ``scan_in[c]`` to ``scan_out[c]``, four in
 each of the four shift-clock groups. The block's own delay line, 17 SLVT
 HB4xp67 cells a step, and a few delay cells at each group mux's test input
-stagger the groups. In the whole run at commit e7bf040 the latest flop of
-one group and the earliest of the next were 693 to 778 ps apart at the slow
-corner and 428 to 473 ps apart at the fast one (own final check). The tester applies
+stagger the groups. In the run of record at commit ca378a1 the latest flop
+of one group and the earliest of the next were 695.5 to 730.6 ps apart at
+the slow corner and 428.9 to 452.3 ps apart at the fast one (own final
+check). With the derates applied the smallest is 305.3 ps, groups 2 to 3
+at the fast corner, recorded for information: the specification's bound is
+on the nominal arrivals. The tester applies
 ``scan_in`` and strobes ``scan_out`` 2.5 ns after the shift-clock edge at the
 block's reference register, as the shift constraints of the views give it.
 Hold every clock still while ``scan_en`` changes. After a shift, assert

@@ -15,55 +15,63 @@ The design is **not signed off**. The run of record is one uninterrupted
 `make signoff` from a clean checkout at commit ca378a1
 ([runs/signoff_ca378a1.rst](runs/signoff_ca378a1.rst)). Its verdict is
 `SIGNOFF OPEN` with 27 checks passed: only the mutant bar is open (24 of 30
-caught, 26 needed), on its row in `signoff/pending`. Worst setup +3.5 ps
-(func, SS), worst hold +9.9 ps (func, FF), clock slew 34.0 ps, port skew
-37.2 ps, IR drop VDD 1.69% / VSS 2.02% (peak decode) and 0.65% / 0.83%
-(shift), router and DRC violations 0, LVS pass, every own check passed. The
-table below still gives the figures of the earlier run at e7bf040; the run
-record at ca378a1 has the current ones. The layout picture is of the run at
-ca378a1.
+caught, 26 needed), on its row in `signoff/pending`. Every timing, electrical,
+clock, physical and power check of sign-off passed in that run, and so did
+every own check. The layout picture is of its final database.
 
 ## Targets and measured figures
 
-Figures are from the whole run at e7bf040 (P = 32) unless the run column
-names another.
+Figures are from the run of record at ca378a1 (P = 32): `make signoff`,
+which runs sign-off, the shift workload's power and IR, the views read-back
+and the own checks. A figure from another run names it.
 
-| target | specification | measured | run |
+| target | specification | measured | check |
 |---|---|---|---|
-| setup, func and capture | met at SS, TT and FF with 5% OCV and 30 ps | -6.1 ps at SS (8 of 15,484 endpoints, missed), +141.5 at TT, +201.5 at FF | e7bf040, sign-off |
-| hold, func and capture | met at SS, TT and FF | +22.8 ps at SS, +19.6 at TT, +8.9 at FF | e7bf040, sign-off |
-| setup and hold, shift | met at SS, TT and FF | setup +151.6 ps at SS (TT +807.2, FF +1,148.5); hold +26.1 / +19.6 / +8.9 ps | e7bf040, sign-off |
-| slew, capacitance, fanout | within the kit's and the SDC's limits | 64 pins over the slew limit at SS, worst 354.6 ps (missed); capacitance and fanout met | e7bf040, sign-off |
-| clock slew | at most 60 ps at TT | 66.2 ps on 13 of 6,848 pins (missed) | e7bf040, sign-off |
-| port skew | port registers within 50 ps of the mean | 80.6 ps at SS on 1 of 422 (missed) | e7bf040, sign-off |
-| cells | about 50,000 (limit 100,000) | 51,795 at synthesis; 59,118 placed with the trees, hold buffers and taps | e7bf040 |
-| throughput, first pass, N = 1,024 | at most 2,400 cycles | 1,829 cycles | e7bf040, bench |
-| throughput, budget spent, N = 1,024 | at most 21,600 cycles | 12,481 cycles | e7bf040, bench |
-| outline | 1.25:1 at 48% utilization; die at most 34,066 um2 | 206.496 x 164.970 um (34,065.6 um2, 1.252:1), 50.7% routed | e7bf040 |
-| SLVT share | at most 35% of cells | 9.77% (5,777 of 59,118 cells) | own final check, e7bf040 |
-| shift group spacing | at least 400 ps at every corner | SS 777.6 / 692.9 / 713.1 ps, TT 578.0 / 519.9 / 542.7 ps, FF 472.5 / 427.8 / 449.7 ps between groups 0-1, 1-2, 2-3 | own final check, e7bf040 |
-| group shares | none over 27% of scan flops | 25.3, 24.8, 24.7, 25.2% | own floorplan check, e7bf040 |
-| chain lengths | within 5% | 423 to 434 cells (2.6%) | own final check, e7bf040 |
-| hold buffers | under 8% of cell area | 6.77% (523.9 um2: 4.65% func, 2.12% scan paths) | own final check, e7bf040 |
-| static IR drop | at most 3% a rail at 1.25 times the power | peak decode (30.2 mW): VDD 1.70%, VSS 2.01%; shift (13.1 mW): VDD 0.65%, VSS 0.83% (limit 2.4% at the workload power) | e7bf040, sign-off |
-| M7 reservation | a third of the tracks, no block wire on them | 1,056 of 3,119 tracks (33.9%), no block wire on them | own final check, e7bf040 |
-| routing, DRC, LVS | M1 to M7 for signals, clean | 0 router violations, 0 DRC violations, LVS pass | e7bf040, sign-off |
-| gate-level bench | every run passes on the synthesized and final netlists | 24 of 24 | e7bf040, sign-off |
-| scan shift through every chain | every bit out as shifted in | 16 of 16 chains, 6,844 cells (on the final netlist of e7bf040, run after it with the plain-flop models added) | own shift simulation |
-| four-state | no control output unknown after reset | 9 of 9 | own check, e7bf040 |
-| coverage | 90% of lines and branches | 100% lines, 99.8% branches | e7bf040, sign-off |
-| mutants | 26 of 30, 14 of 20 control | 24 of 30 (missed, listed), 17 of 20 | e7bf040, sign-off |
+| setup, func and capture | met at SS, TT and FF with 5% OCV and 30 ps | +3.5 ps at SS, +135.0 at TT, +194.6 at FF | sign-off |
+| hold, func and capture | met at SS, TT and FF | +27.0 ps at SS, +16.8 at TT, +9.9 at FF | sign-off |
+| setup, shift | met at SS, TT and FF | +217.5 ps at SS, +849.6 at TT, +1,179.4 at FF | sign-off |
+| hold, shift | met at SS, TT and FF | +27.0 ps at SS, +16.8 at TT, +11.7 at FF | sign-off |
+| slew, capacitance, fanout | within the kit's and the SDC's limits | no pin over a limit; worst slew 303.2 ps at SS (limit 320) | sign-off |
+| clock slew | at most 60 ps at TT | 34.0 ps | sign-off |
+| port skew | port registers within 50 ps of the mean | 37.2 ps at SS, 422 port registers | sign-off |
+| cells | about 50,000 (limit 100,000) | 51,795 at synthesis; 59,082 placed with the trees, hold buffers and taps (7,736.8 um2 of cells) | sign-off |
+| throughput, first pass, N = 1,024 | at most 2,400 cycles | 1,829 cycles | sign-off bench |
+| throughput, budget spent, N = 1,024 | at most 21,600 cycles | 12,481 cycles | sign-off bench |
+| outline | 1.25:1 at 48% utilization; die at most 34,066 um2 | 206.496 x 164.970 um (34,065.6 um2, 1.252:1), 50.7% after routing | sign-off, own final check |
+| SLVT share | at most 35% of cells | 9.82% | own final check |
+| shift group spacing | at least 400 ps at every corner | groups 0-1 / 1-2 / 2-3: SS 730.6 / 695.5 / 718.7 ps, TT 543.2 / 521.6 / 546.2, FF 444.1 / 428.9 / 452.3 | own final check |
+| group shares | none over 27% of scan flops | 25.3, 24.8, 24.7, 25.2% (figures printed in the run at e7bf040; the check passed again at ca378a1) | own floorplan check |
+| chain lengths | within 5% | 423 to 434 cells (2.60%) | own final check |
+| hold buffers | under 8% of cell area | 6.72% (4.62% on func paths, 2.10% on scan paths) | own final check |
+| static IR drop | at most 3% a rail at 1.25 times the power | peak decode (30.16 mW): VDD 1.69%, VSS 2.02%; shift with random fill (13.08 mW): VDD 0.65%, VSS 0.83% (limit 2.4% at the workload power) | sign-off |
+| M7 reservation | a third of the tracks, no block wire on them | 1,056 of 3,119 tracks (33.9%), no block wire on them | own final check |
+| routing, DRC, LVS | M1 to M7 for signals, clean | 0 router violations, 0 DRC violations (258 rules), LVS pass | sign-off |
+| equivalence | netlists equal to the RTL | proved | sign-off |
+| gate-level bench | every run passes on the synthesized and final netlists | 24 of 24 | sign-off |
+| scan shift through every chain | every bit out as shifted in | 16 of 16 chains, 6,844 cells | own shift simulation |
+| four-state | no control output unknown after reset | 9 of 9 | own check |
+| coverage | 90% of lines and branches | 100% lines, 99.8% branches | sign-off |
+| mutants | 26 of 30, 14 of 20 control | 24 of 30 (**missed**, listed), 17 of 20 | sign-off |
 
-Each run is recorded under [runs/](runs/), with the table of stages in
+Each run is recorded under [runs/](runs/), with the table of runs in
 [runs/README.rst](runs/README.rst).
 
 ## Release 1.0
 
-Release 1.0 is **not cut**. The release needs one uninterrupted `make
-signoff` at the release commit with nothing open, and then `signoff run
-signoff/tornio_pdec.toml --release`. No whole run has been clean, and the
-mutant row stays open even when the rest passes, so `--release` was not
-run. The figures above are the candidate's.
+Release 1.0 is **not cut**, and the design is not signed off. The candidate
+is commit ca378a1, whose run of record gave `SIGNOFF OPEN`. The release
+needs `signoff run signoff/tornio_pdec.toml --release` after that run, and
+the release bars allow nothing open, so with the mutant row in
+`signoff/pending` it was not run.
+
+Open at the candidate:
+
+- mutants: 24 of 30 caught, 26 needed (control draw 17 of 20, passes).
+  The six survivors change no output at the ports, not even the cycle of a
+  beat, which the bench checks against the schedule of the specification;
+  three rounds of better tests are recorded with each survivor's reason in
+  [runs/mutants.rst](runs/mutants.rst). The design and the draw stay as they
+  are.
 
 `make views` writes the hand-off views into
 `build/flow/results/asap7/tornio_pdec/p32/views/`, and `make views-check`
@@ -78,16 +86,24 @@ reads each one back (`make signoff` runs both):
 | timing models | `tornio_pdec_{func,shift}_{SS,FF}.lib`, each with a `_hold.lib` for the earliest clock-to-output |
 | constraints | `tornio_pdec_{func,capture,shift}_{SS,FF}.sdc`, for the top level |
 | scan chains | `tornio_pdec.chains`, with the test procedure signals |
+| IR reports | `build/signoff-runs/func/ir` (peak decode) and `build/signoff-runs/shift/ir` (shift) |
 
-On the database of e7bf040 `make views-check` passed 67 read-backs in
-the run. Its two shift model comparisons did not finish, because the flat
-timing query on `scan_en`, which selects the group clocks, had not ended
-after 30 minutes. The check now leaves the clock select inputs out, as the
-models do, and run again so on that database the models were within 18 ps
-of flat timing: func 9.2 ps at SS and 8.1 ps at FF in the run, shift 13.3
-ps at SS and 12.4 ps at FF after it. The models carry no derates, so the
-top level must keep the 5% OCV margin itself. How to use the views is in
-the integration notes ([doc/integration.rst](doc/integration.rst)).
+In the run of record `make views-check` passed 77 of 77 read-backs. Each
+timing model is written in a session with one corner loaded, from
+constraints without `set_driving_cell`. Largest difference between a
+model's port arcs and flat timing of the routed block on the same corner
+and mode (tolerance 18 ps):
+
+| view | largest difference | where |
+|---|---|---|
+| func, SS | 9.3 ps | clock to output, `ring_out_valid` |
+| func, FF | 7.7 ps | setup at `llr_data[19]` |
+| shift, SS | 9.1 ps | setup at `scan_in[3]` |
+| shift, FF | 10.0 ps | setup at `scan_in[12]` |
+
+The models carry no derates, so the top level must keep the 5% OCV margin
+itself. How to use the views is in the integration notes
+([doc/integration.rst](doc/integration.rst)).
 
 ## Status
 
@@ -99,38 +115,40 @@ section Floorplan. One RTL change came after the freeze, for a failing
 gate-level test (review row 22): the mask RAM's port is held shut for four
 `clk` cycles after a shift, by four plain flops that stay off the chains.
 
-Closed, with the records in runs/ and rows 17 to 22 of the design review:
+Closed, with the records in runs/ and rows 17 to 22 of the design review,
+and judged together in the run of record at ca378a1:
 
 - shift hold on the chain hop from the ring segment (ring tree balanced with
-  group 0 in shift);
+  group 0 in shift): shift hold +27.0 ps at SS;
 - the scan-out slew and RSZ-3006 (U-shaped chains, `repair_design` after
-  the stitch and at global route);
-- shift group spacing at FF: 472.5, 427.8 and 449.7 ps in the run at
-  e7bf040 with the stagger targets of 445, 465 and 510 ps;
+  the stitch and at global route): no slew miss, worst 303.2 ps;
+- clock slew and port skew (the clock-tree plan of the specification,
+  section Clock trees): 34.0 ps at TT and 37.2 ps at SS;
+- shift group spacing at FF: 444.1, 428.9 and 452.3 ps;
+- setup at SS: +3.5 ps after the ECO stage, which repaired -3.89 ps and
+  62 slew misses and routed its changes with 0 violations;
 - the gate-level shift run and the shift workload's power and IR (review row
   22);
 - the ECO stage's 790,000 router violations, and its stops with DRT-1231: a
-  stopped pass now runs again with the named pins' nets rerouted, which
-  routed clean on the databases of 6660f63 and e7bf040;
-- `runs/signoff.csv` is written by `make signoff --record`;
+  stopped pass runs again with the named pins' nets rerouted;
+- `runs/signoff.csv` is written by `make signoff --record` and was
+  committed from the run of record;
 - CI stitches the chains, so `signoff --early` judges the scan exceptions.
 
 Open:
 
-- setup at SS (-6.1 ps on 8 endpoints) and 64 slew misses in the run at
-  e7bf040. Its ECO stage dropped both passes on DRT-1231. The ECO stage on
-  main, run on that run's routed database, routed its repairs with 0
-  violations and gave +2.55 ps and 0 slew misses by its own extraction.
-  Sign-off has not judged that database.
-- the clocks in the run at e7bf040 (port skew 80.6 ps, clock slew 66.2 ps
-  at TT). The tree repair had moved a port register onto a 165 um trunk
-  net. On main it takes only nets of at most 16 sinks within 60 um and
-  places a register that still misses beside a better net; on that run's
-  tree the largest port-register error at placement fell from 79.7 to 33.2
-  ps. Not yet through a whole run.
 - mutants: 24 of 30 caught against 26 needed, on its row in
-  `signoff/pending`. The six survivors change no output at the ports, not
-  even a beat's cycle ([runs/mutants.rst](runs/mutants.rst)).
+  `signoff/pending` (see Release 1.0).
+
+Known weaknesses, not limits of the specification:
+
+- Setup at SS has 3.5 ps of margin, and hold at FF 9.9 ps. A top level
+  that times the block flat should check hold inside it again.
+- With the derates applied, the shift spacing at TT and FF falls below
+  400 ps (TT 495.2 / 408.0 / 364.8 ps, FF 405.5 / 337.1 / 305.3 ps). The
+  specification's bound is on the nominal arrivals; the derated figures are
+  recorded for information.
+- Results repeat only at the same thread count (see Building and sign-off).
 
 ## Repository
 
@@ -179,12 +197,13 @@ signoff/tornio_pdec.toml --record` (every check, peak-decode workload),
 `signoff run signoff/tornio_pdec_shift.toml --only power,ir` (the shift
 workload), `make views-check` and the own checks (`checks/final.tcl`,
 `checks/shift_sim.sh`, the chain trace, the floorplan check on the final
-database and the four-state simulation). The whole run at e7bf040 took
-about three hours at 6 threads on a shared machine. The stages and their
+database and the four-state simulation). The run of record at ca378a1 took
+about 3.3 hours at the default of 12 threads. OpenROAD's results repeat
+exactly only at the same thread count, so a run that is compared with the
+run of record keeps the default (`make signoff THREADS=12`). The stages and their
 targets are described in [flow/README.rst](flow/README.rst).
 
 `make views` writes the hand-off views into
 `build/flow/results/asap7/tornio_pdec/p32/views/` (see Release 1.0 above).
 The IR reports are under `build/signoff-runs/func/ir` and
-`build/signoff-runs/shift/ir`, and short excerpts of the run of record are
-in [runs/excerpts/record_signoff.txt](runs/excerpts/record_signoff.txt).
+`build/signoff-runs/shift/ir`.
