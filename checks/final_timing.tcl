@@ -226,6 +226,7 @@ if {$mode eq "shift"} {
   puts "Func clock arrivals at $corner, nominal (ps), parasitics $parasitics"
   puts [format "  %-5s %6s %9s %9s %9s %9s" group flops earliest mean latest skew]
   set widest 0
+  set summary [dict create]
   foreach group {0 1 2 3 ring} {
     if {![dict exists $nominal_groups $group]} {
       lappend problems "group $group has no timed flop"
@@ -238,11 +239,54 @@ if {$mode eq "shift"} {
     if {$group ne "ring"} {
       set widest [expr {max($widest, $skew)}]
     }
+    dict set summary $group [list $mean [latest $pairs] $skew]
     puts [format "  %-5s %6d %9.1f %9.1f %9.1f %9.1f" $group [llength $pairs] [earliest $pairs] $mean [latest $pairs] $skew]
   }
   verdict "func clock arrivals at $corner" [expr {[llength $problems] == 0}] \
     [format "%d flops timed, largest group skew %.1f ps" [expr {[llength $flops] / 2 - $untimed}] $widest] \
     "every flop on a group clock and timed" $problems
+
+  # The targets of the clock-tree plan (specification, section Clock trees),
+  # which it sets at SS: clk groups at most 600 ps of insertion and 100 ps
+  # of skew each, with their means within 40 ps; ring_clk at most 300 ps of
+  # insertion and 30 ps of skew
+  if {$corner eq "SS"} {
+    if {[dict size $summary] != 5} {
+      verdict "func clock-tree plan at SS" 0 "[dict size $summary] of 5 trees timed" "every tree timed"
+    } else {
+      set insertion {}
+      set skews {}
+      set means {}
+      set over_insertion {}
+      set over_skew {}
+      foreach group {0 1 2 3 ring} {
+        lassign [dict get $summary $group] mean late skew
+        set insertion_limit [expr {$group eq "ring" ? 300.0 : 600.0}]
+        set skew_limit [expr {$group eq "ring" ? 30.0 : 100.0}]
+        lappend insertion [format "%s %.1f" $group $late]
+        lappend skews [format "%s %.1f" $group $skew]
+        if {$late > $insertion_limit} {
+          lappend over_insertion "group $group: latest arrival [format %.1f $late] ps"
+        }
+        if {$skew > $skew_limit} {
+          lappend over_skew "group $group: skew [format %.1f $skew] ps"
+        }
+        if {$group ne "ring"} {
+          lappend means $mean
+        }
+      }
+      verdict "func clock insertion at SS" [expr {[llength $over_insertion] == 0}] \
+        "latest arrival by group [join $insertion {, }] ps" \
+        "at most 600 ps for groups 0 to 3, 300 ps for the ring" $over_insertion
+      verdict "func clock skew per group at SS" [expr {[llength $over_skew] == 0}] \
+        "skew by group [join $skews {, }] ps" \
+        "at most 100 ps for groups 0 to 3, 30 ps for the ring" $over_skew
+      set spread [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
+      verdict "func group means at SS" [expr {$spread <= 40.0}] \
+        [format "means %s ps, %.1f ps apart" [join [lmap value $means {format %.1f $value}] {, }] $spread] \
+        "within 40 ps"
+    }
+  }
 }
 
 finish

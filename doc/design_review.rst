@@ -167,9 +167,14 @@ runs/ give the figures before and after.
      - The ECO stage's detailed route on the routed database reported about 790,000 violations at 30% of its first pass for two rerouted nets, then crashed, so its repairs were off by default and 113 slew misses and the shift hold miss stayed in the layout. The session had extracted the wires before the route: ``extract_parasitics`` rewrote every wire in memory and dropped the router's patches (1,673,096 path points and 95,576 patch rectangles before it, 654,995 and none after), so the router took all 60,595 nets for damaged routing.
      - serious
      - Every pass reads the SPEF that the pass before it wrote and extracts only after it has written its database. Repairs are on by default, unchanged cells are locked while new ones are legalized, only nets whose pins changed are rerouted, and the stage fails if the router leaves a violation. On the clean rebuild's routed database the router ended at 0 violations in both passes, slew misses fell from 113 to 10 and shift hold went from -56.1 to +20.4 ps at SS. On the first closure run's routed database both passes stopped with DRT-1231 on one untouched scan enable pin, also with the neighbouring nets rerouted (cause not found, open), so a pass whose detailed route stops keeps its input routing. The cause of DRT-1231 is not known, but with the old wires of the named pin's net removed as well the router gets through, so a stopped pass now runs again in a new session with that net rerouted too. On the first closure run's database and on that of e7bf040 the func pass then routed with 0 violations at its second attempt (slew misses 10 to 0 and 107 to 0).
-     - the ECO stage's own summaries; the next run of ``make signoff``
+     - the ECO stage's own summaries; in the whole runs at ca378a1 and a9fd009 the func pass stopped once with DRT-1231, ran again and routed 785 nets with 0 violations, and the shift pass routed 26 nets with 0 violations; sign-off then found 0 router and 0 DRC violations
    * - 22
      - The bench's shift run on the routed netlist fails: the shift fills the mask-port registers of the leaf and CRC unit (``ram_enable``, ``ram_write``, ``ram_addr``, write data) with scan data, the SRAM clock gate opens as soon as ``scan_en`` falls, and the synchronous core reset reaches the port only after its synchronizer and ``rst_q``. The first ``clk`` edge wrote a random word to mask address 70 (profile 4, word 6), and codeword 4 of the run then took 3,008 cycles and nine attempts where the schedule gives 890.
      - serious
      - Four plain flops in the leaf and CRC unit (``mask_hold``) load ones while ``scan_en`` is high and shift in zeros afterwards, and the mask RAM's clock enable is held low while the last is set. That covers the four ``clk`` edges that the core reset needs to clear the port (two synchronizer stages, ``rst_q``, the port register), provided ``rst_n`` is asserted as the clocks restart, which the interface specification now requires. The flops stay off the scan chains and are the only plain flops, which the own floorplan check counts.
-     - gate-level bench run ``shift`` on the final netlist of the next run of ``make signoff``
+     - gate-level bench run ``shift`` on the final netlist: passed in the whole runs at ca378a1 and a9fd009 (sign-off gate-level bench 24 of 24)
+   * - 23
+     - The own final check, given the targets of the clock-tree plan after the whole run at a9fd009, fails one of them on that run's final database: the mean func arrivals of groups 0 to 3 at SS are 344.8, 329.1, 290.8 and 300.1 ps, 54.0 ps apart, where the plan asks for 40 ps. Insertion (at most 376.9 ps) and skew within a group (at most 95.5 ps) meet theirs. The flow builds each group tree alone and has no step that balances the trees against each other. Sign-off's slack, clock and port skew checks pass with the spread as built.
+     - minor
+     - None yet. A balancing step would delay the earlier trees (groups 2 and 3) at their roots after the tree is built and before the timing repair; it changes every path between groups and the port registers' mean, so it needs a whole run of its own. Until then the check stays failing and the item is listed as open.
+     - own final check, func group means at SS

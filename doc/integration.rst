@@ -90,7 +90,8 @@ Scan
 The block has sixteen scan chains, ``scan_in[c]`` to ``scan_out[c]``, four in
 each of the four shift-clock groups. The block's own delay line, 17 SLVT
 HB4xp67 cells a step, and a few delay cells at each group mux's test input
-stagger the groups. In the run of record at commit ca378a1 the latest flop
+stagger the groups. In the run of record at commit a9fd009 (the same figures
+as at ca378a1) the latest flop
 of one group and the earliest of the next were 695.5 to 730.6 ps apart at
 the slow corner and 428.9 to 452.3 ps apart at the fast one (own final
 check). With the derates applied the smallest is 305.3 ps, groups 2 to 3
@@ -191,7 +192,7 @@ the worst slack of every port. The whole check takes about 10 minutes, most
 of it in flat timing, and ``checks/views_selftest.sh`` shows each read-back
 failing on a damaged copy of the views.
 
-.. list-table:: Largest difference, model against flat timing
+.. list-table:: Largest difference, model against flat timing, in the run of record at a9fd009
    :header-rows: 1
 
    * - view
@@ -200,36 +201,39 @@ failing on a damaged copy of the views.
      - clock to output, latest
      - clock to output, earliest
    * - func SS
-     - -5.7 ps
-     - -5.7 ps
-     - +9.4 ps
-     - -10.3 ps
-   * - func FF
-     - +4.7 ps
-     - -4.5 ps
      - +8.2 ps
-     - -8.8 ps
+     - -5.9 ps
+     - +9.3 ps
+     - -9.2 ps
+   * - func FF
+     - +7.7 ps
+     - -7.3 ps
+     - +6.4 ps
+     - -6.7 ps
    * - shift SS
-     - +15.3 ps
-     - -13.8 ps
-     - -8.4 ps
-     - +9.9 ps
+     - +9.1 ps
+     - -7.6 ps
+     - -2.2 ps
+     - +3.6 ps
    * - shift FF
-     - +11.5 ps
-     - -11.1 ps
-     - -8.5 ps
-     - +8.9 ps
+     - +10.0 ps
+     - -9.6 ps
+     - -7.1 ps
+     - +7.4 ps
 
 A positive difference means that the model shows more slack than flat
 timing. A model fails the check when any port differs by more than 18 ps.
 The models' arcs start from an ideal edge at each port, while a driver at
-the top sees the port's net as one lumped load. The heaviest port net,
+the top sees the port's net as one lumped load. When the views were first
+built (commit 6179d10, on the routed database of that time), the heaviest
+port net,
 ``test_clk``'s 37 fF, takes a ``BUFx4_ASAP7_75t_R`` about 15 ps longer as a
 lump at SS than as the routed net does in flat timing, and a data port's own
 net adds up to 3 ps. A clock port driver counted into the arcs, the fault
 that the check is there to catch, moves every input arc by 25 ps.
 
-The same comparison with the block's 5% derates in the flat timing shows
-what the models leave out: at SS in func, flat timing has 11 to 46 ps less
+The same comparison with the block's 5% derates in the flat timing, made
+once at 6179d10, shows what the models leave out: at SS in func, flat
+timing had 11 to 46 ps less
 slack than the model at every port. Keep at least that margin at the top
 level, or derate the model's instance there.

@@ -590,6 +590,21 @@ separates the earliest and the latest arrival by about 5% of the line's
 delay (31, 60 and 87 ps at the group 1 to 3 taps at FF), so the spread of
 a group grows with its index.
 
+As built in the run of record at commit a9fd009 (the same figures as at
+ca378a1): the 51 cells of the line, three delay cells ahead of the ring
+mux, and none, two and five ahead of the test inputs of groups 1, 2 and 3,
+so the shift path runs through 17, 36 and 56 cells to the group 1 to 3
+muxes. The spacing from the
+latest flop of one group to the earliest of the next came out at 730.6,
+695.5 and 718.7 ps at SS, 543.2, 521.6 and 546.2 ps at TT and 444.1, 428.9
+and 452.3 ps at FF. In func at SS the groups' insertion (latest arrival) is
+376.9, 376.7, 326.4 and 330.7 ps and the ring's 93.6 ps, within their
+targets, and the skew within a group at most 95.5 ps (ring 4.2 ps). The
+group means, 344.8, 329.1, 290.8 and 300.1 ps, are 54.0 ps apart, which
+misses the 40 ps of the plan: the flow builds each group tree alone and
+does not yet balance them (design review, row 23). Sign-off measured a
+clock slew of 34.0 ps at TT and a port skew of 37.2 ps at SS.
+
 There are no asynchronous resets, because no scan flop of the kit has one.
 ``rst_n`` and ``ring_rst_n`` are active low and pass two synchronizing flops
 into their domains, which are reset synchronously. In test mode each reset

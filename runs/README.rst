@@ -297,6 +297,19 @@ reaches the clock tree and routing.
      - 59,082
      - 7,736.8
      - `signoff_ca378a1.rst`
+   * - run of record (a9fd009, replaced machine)
+     - sign-off
+     - 32
+     - +3.5
+     - 0
+     - +3.5
+     - +217.5
+     - +9.9 FF (func)
+     - 0
+     - 0
+     - 59,082
+     - 7,736.8
+     - `signoff_a9fd009.rst`
 
 Figures of the bench come from ``signoff run --only bench``; the latest are in
 the README's table.

@@ -38,6 +38,11 @@ commit named.
        same as at e7bf040
      - 24 of 30
      - 17 of 20
+   * - a9fd009
+     - none; run twice on the replaced machine, inside the run of record and
+       on its own (``-j 3``), with the same draw and verdicts
+     - 24 of 30
+     - 17 of 20
 
 The cycle-exact check was the third attempt. It was aimed at the survivors
 that could at worst stall the decoder for a cycle, since a stall moves the

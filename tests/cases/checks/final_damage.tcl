@@ -197,6 +197,33 @@ switch $damage {
     move_pin [$gate findITerm SE] $low
     puts "Tied the scan enable of [plain [$gate getName]] low"
   }
+  clock_late {
+    # Clock one group-1 flop through twelve delay cells, which puts it about
+    # 600 ps behind the rest of its group at SS
+    set flop ""
+    foreach inst [scan_flops] {
+      if {[clock_source [[$inst findITerm CLK] getNet]] eq "1"} {
+        set flop $inst
+        break
+      }
+    }
+    if {$flop eq ""} {
+      error "no scan flop on the group 1 clock"
+    }
+    set master [$db findMaster HB4xp67_ASAP7_75t_SL]
+    lassign [$flop getLocation] x y
+    set net [[$flop findITerm CLK] getNet]
+    for {set cell 0} {$cell < 12} {incr cell} {
+      set delay [odb::dbInst_create $block $master damage_clock_delay_$cell]
+      $delay setLocation $x $y
+      $delay setPlacementStatus PLACED
+      [$delay findITerm A] connect $net
+      set net [odb::dbNet_create $block damage_clock_late_$cell]
+      [$delay findITerm Y] connect $net
+    }
+    move_pin [$flop findITerm CLK] $net
+    puts "Clocked [plain [$flop getName]] through 12 delay cells"
+  }
   delay_line {
     # Build the delay line from fast buffers
     set fast [$db findMaster BUFx2_ASAP7_75t_SL]

@@ -12,18 +12,23 @@ shift-clock groups.
 ![Routed design](runs/layout.png)
 
 The design is **not signed off**. The run of record is one uninterrupted
-`make signoff` from a clean checkout at commit ca378a1
-([runs/signoff_ca378a1.rst](runs/signoff_ca378a1.rst)). Its verdict is
-`SIGNOFF OPEN` with 27 checks passed: only the mutant bar is open (24 of 30
-caught, 26 needed), on its row in `signoff/pending`. Every timing, electrical,
-clock, physical and power check of sign-off passed in that run, and so did
-every own check. The layout picture is of its final database.
+`make signoff` from a clean checkout at commit a9fd009
+([runs/signoff_a9fd009.rst](runs/signoff_a9fd009.rst)), which repeated the
+run at ca378a1 ([runs/signoff_ca378a1.rst](runs/signoff_ca378a1.rst)) figure
+for figure on a replaced machine. Its verdict is `SIGNOFF OPEN` with 27
+checks passed: only the mutant bar is open (24 of 30 caught, 26 needed), on
+its row in `signoff/pending`. Every timing, electrical, clock, physical and
+power check of sign-off passed, and so did every own check of the run. One
+own target added after it, the balance of the four group clock trees, fails
+on its final database (see Status). The layout picture, drawn from the final
+database of either run, is the same pixel for pixel.
 
 ## Targets and measured figures
 
-Figures are from the run of record at ca378a1 (P = 32): `make signoff`,
+Figures are from the run of record at a9fd009 (P = 32): `make signoff`,
 which runs sign-off, the shift workload's power and IR, the views read-back
-and the own checks. A figure from another run names it.
+and the own checks. The run at ca378a1 gave the same figures. A figure from
+another run names it.
 
 | target | specification | measured | check |
 |---|---|---|---|
@@ -40,8 +45,9 @@ and the own checks. A figure from another run names it.
 | outline | 1.25:1 at 48% utilization; die at most 34,066 um2 | 206.496 x 164.970 um (34,065.6 um2, 1.252:1), 50.7% after routing | sign-off, own final check |
 | SLVT share | at most 35% of cells | 9.82% | own final check |
 | shift group spacing | at least 400 ps at every corner | groups 0-1 / 1-2 / 2-3: SS 730.6 / 695.5 / 718.7 ps, TT 543.2 / 521.6 / 546.2, FF 444.1 / 428.9 / 452.3 | own final check |
-| group shares | none over 27% of scan flops | 25.3, 24.8, 24.7, 25.2% (figures printed in the run at e7bf040; the check passed again at ca378a1) | own floorplan check |
+| group shares | none over 27% of scan flops | 25.32, 24.78, 24.72, 25.18% | own floorplan check |
 | chain lengths | within 5% | 423 to 434 cells (2.60%) | own final check |
+| clock trees, func at SS (plan of the specification, section Clock trees) | insertion at most 600 ps, skew at most 100 ps a group; group means within 40 ps | insertion 376.9 ps, skew 95.5 ps; means 344.8 / 329.1 / 290.8 / 300.1 ps, 54.0 ps apart (**missed**) | own final check, run on the database of a9fd009 after the run |
 | hold buffers | under 8% of cell area | 6.72% (4.62% on func paths, 2.10% on scan paths) | own final check |
 | static IR drop | at most 3% a rail at 1.25 times the power | peak decode (30.16 mW): VDD 1.69%, VSS 2.02%; shift with random fill (13.08 mW): VDD 0.65%, VSS 0.83% (limit 2.4% at the workload power) | sign-off |
 | M7 reservation | a third of the tracks, no block wire on them | 1,056 of 3,119 tracks (33.9%), no block wire on them | own final check |
@@ -59,7 +65,8 @@ Each run is recorded under [runs/](runs/), with the table of runs in
 ## Release 1.0
 
 Release 1.0 is **not cut**, and the design is not signed off. The candidate
-is commit ca378a1, whose run of record gave `SIGNOFF OPEN`. The release
+is commit a9fd009, whose run of record gave `SIGNOFF OPEN` (as did the same
+design at ca378a1). The release
 needs `signoff run signoff/tornio_pdec.toml --release` after that run, and
 the release bars allow nothing open, so with the mutant row in
 `signoff/pending` it was not run.
@@ -72,6 +79,10 @@ Open at the candidate:
   three rounds of better tests are recorded with each survivor's reason in
   [runs/mutants.rst](runs/mutants.rst). The design and the draw stay as they
   are.
+- the balance of the group clock trees, an own target of the clock-tree
+  plan: the group means at SS are 54.0 ps apart against 40 ps (design
+  review, row 23). Sign-off's slack, clock and port skew checks pass with
+  it.
 
 `make views` writes the hand-off views into
 `build/flow/results/asap7/tornio_pdec/p32/views/`, and `make views-check`
@@ -88,7 +99,7 @@ reads each one back (`make signoff` runs both):
 | scan chains | `tornio_pdec.chains`, with the test procedure signals |
 | IR reports | `build/signoff-runs/func/ir` (peak decode) and `build/signoff-runs/shift/ir` (shift) |
 
-In the run of record `make views-check` passed 77 of 77 read-backs. Each
+In the run of record `make views-check` passed 77 of 77 read-backs (the same at ca378a1). Each
 timing model is written in a session with one corner loaded, from
 constraints without `set_driving_cell`. Largest difference between a
 model's port arcs and flat timing of the routed block on the same corner
@@ -116,7 +127,7 @@ gate-level test (review row 22): the mask RAM's port is held shut for four
 `clk` cycles after a shift, by four plain flops that stay off the chains.
 
 Closed, with the records in runs/ and rows 17 to 22 of the design review,
-and judged together in the run of record at ca378a1:
+and judged together in the runs at ca378a1 and a9fd009:
 
 - shift hold on the chain hop from the ring segment (ring tree balanced with
   group 0 in shift): shift hold +27.0 ps at SS;
@@ -139,6 +150,10 @@ Open:
 
 - mutants: 24 of 30 caught against 26 needed, on its row in
   `signoff/pending` (see Release 1.0).
+- the group clock trees' means at SS, 54.0 ps apart against the plan's
+  40 ps: the flow builds each group tree alone and has no step that balances
+  them. The own final check fails on it (17 of 18 on the database of
+  a9fd009).
 
 Known weaknesses, not limits of the specification:
 
@@ -149,6 +164,9 @@ Known weaknesses, not limits of the specification:
   specification's bound is on the nominal arrivals; the derated figures are
   recorded for information.
 - Results repeat only at the same thread count (see Building and sign-off).
+- The plan's macro clock lead (each macro clock pin 50 ps ahead of its
+  group's mean at FF, within 40 ps) is not checked on the final database;
+  the clock-tree stage's last estimate was a largest error of 37.1 ps.
 
 ## Repository
 
@@ -197,8 +215,9 @@ signoff/tornio_pdec.toml --record` (every check, peak-decode workload),
 `signoff run signoff/tornio_pdec_shift.toml --only power,ir` (the shift
 workload), `make views-check` and the own checks (`checks/final.tcl`,
 `checks/shift_sim.sh`, the chain trace, the floorplan check on the final
-database and the four-state simulation). The run of record at ca378a1 took
-about 3.3 hours at the default of 12 threads. OpenROAD's results repeat
+database and the four-state simulation). The run of record at a9fd009 took
+2 h 32 min at the default of 12 threads on this 15-core machine (the run at
+ca378a1 took about 3.3 hours on the machine before it). OpenROAD's results repeat
 exactly only at the same thread count, so a run that is compared with the
 run of record keeps the default (`make signoff THREADS=12`). The stages and their
 targets are described in [flow/README.rst](flow/README.rst).
@@ -206,4 +225,7 @@ targets are described in [flow/README.rst](flow/README.rst).
 `make views` writes the hand-off views into
 `build/flow/results/asap7/tornio_pdec/p32/views/` (see Release 1.0 above).
 The IR reports are under `build/signoff-runs/func/ir` and
-`build/signoff-runs/shift/ir`.
+`build/signoff-runs/shift/ir`. Short excerpts of the run of record, IR drop
+per rail with the worst instances for both workloads included, are in
+[runs/excerpts/signoff_a9fd009.txt](runs/excerpts/signoff_a9fd009.txt),
+written by `runs/excerpt.sh` from the run's output and reports.
