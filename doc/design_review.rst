@@ -174,7 +174,7 @@ runs/ give the figures before and after.
      - Four plain flops in the leaf and CRC unit (``mask_hold``) load ones while ``scan_en`` is high and shift in zeros afterwards, and the mask RAM's clock enable is held low while the last is set. That covers the four ``clk`` edges that the core reset needs to clear the port (two synchronizer stages, ``rst_q``, the port register), provided ``rst_n`` is asserted as the clocks restart, which the interface specification now requires. The flops stay off the scan chains and are the only plain flops, which the own floorplan check counts.
      - gate-level bench run ``shift`` on the final netlist: passed in the whole runs at ca378a1 and a9fd009 (sign-off gate-level bench 24 of 24)
    * - 23
-     - The own final check, given the targets of the clock-tree plan after the whole run at a9fd009, fails one of them on that run's final database: the mean func arrivals of groups 0 to 3 at SS are 344.8, 329.1, 290.8 and 300.1 ps, 54.0 ps apart, where the plan asks for 40 ps. Insertion (at most 376.9 ps) and skew within a group (at most 95.5 ps) meet theirs. The flow builds each group tree alone and has no step that balances the trees against each other. Sign-off's slack, clock and port skew checks pass with the spread as built.
+     - The own final check, given the targets of the clock-tree plan after the whole run at a9fd009, fails one of them on that run's final database: the mean func arrivals of groups 0 to 3 at SS are 344.8, 329.1, 290.8 and 300.1 ps, 54.0 ps apart, where the plan asks for 40 ps. Insertion (at most 376.9 ps) and skew within a group (at most 95.5 ps) meet theirs. Read on that database at SS without derates: the tree builder put two BUFx12 delay buffers (``delaybuf_46_clk``, ``delaybuf_47_clk``) on the ``clk`` trunk ahead of group 0's mux, whose clock input then arrives at 185.0 ps against 140.1 to 140.6 ps at the muxes of groups 1 to 3; below the muxes, group 1's tree is the deepest (12 buffers to its ungated flops, against 9 to 10 in the others). The flow has no step that measures the groups against each other after the tree. Sign-off's slack, clock and port skew checks pass with the spread as built.
      - minor
-     - None yet. A balancing step would delay the earlier trees (groups 2 and 3) at their roots after the tree is built and before the timing repair; it changes every path between groups and the port registers' mean, so it needs a whole run of its own. Until then the check stays failing and the item is listed as open.
+     - None yet. Taking the two delay buffers out would bring group 0's mean about 45 ps earlier and, by the arrivals of this database, the means to within about 38 ps (an estimate, not a run). It moves every path into and out of group 0 by that amount while setup at SS has 3.5 ps of margin, so it needs a whole run of its own and was not tried. Until then the check stays failing and the item is listed as open.
      - own final check, func group means at SS

@@ -601,8 +601,10 @@ and 452.3 ps at FF. In func at SS the groups' insertion (latest arrival) is
 376.9, 376.7, 326.4 and 330.7 ps and the ring's 93.6 ps, within their
 targets, and the skew within a group at most 95.5 ps (ring 4.2 ps). The
 group means, 344.8, 329.1, 290.8 and 300.1 ps, are 54.0 ps apart, which
-misses the 40 ps of the plan: the flow builds each group tree alone and
-does not yet balance them (design review, row 23). Sign-off measured a
+misses the 40 ps of the plan: the tree builder put two delay buffers on
+the ``clk`` trunk ahead of group 0's mux (about 45 ps), and the flow does
+not yet measure the groups against each other after the tree (design
+review, row 23). Sign-off measured a
 clock slew of 34.0 ps at TT and a port skew of 37.2 ps at SS.
 
 There are no asynchronous resets, because no scan flop of the kit has one.

@@ -110,8 +110,13 @@ The own final check was then given the three targets of the clock-tree plan
 
 Insertion (at most 600 ps, 300 at the ring) and skew (at most 100 ps, 30 at
 the ring) pass. The group means are 54.0 ps apart against the plan's 40 ps,
-and fail: the flow builds each group tree alone and has no step that
-balances them (design review, row 23). The macro clock lead of the plan (each
+and fail. Read on the same database (SS, no derates), the clock input of
+group 0's mux arrives at 185.0 ps, against 140.1 to 140.6 ps at the muxes of
+groups 1 to 3, because the tree builder put two BUFx12 delay buffers
+(``delaybuf_46_clk``, ``delaybuf_47_clk``) on the ``clk`` trunk ahead of it;
+group 1's tree below its mux is the deepest. The flow has no step that
+measures the groups against each other after the tree (design review,
+row 23). The macro clock lead of the plan (each
 macro clock pin 50 ps ahead of the mean at FF, within 40 ps) is not checked on
 the final database; the tree stage's last estimate was a largest error of
 37.1 ps.

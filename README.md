@@ -151,9 +151,12 @@ Open:
 - mutants: 24 of 30 caught against 26 needed, on its row in
   `signoff/pending` (see Release 1.0).
 - the group clock trees' means at SS, 54.0 ps apart against the plan's
-  40 ps: the flow builds each group tree alone and has no step that balances
-  them. The own final check fails on it (17 of 18 on the database of
-  a9fd009).
+  40 ps. The tree builder put two delay buffers on the `clk` trunk ahead of
+  group 0's mux (about 45 ps at SS), and the flow has no step that measures
+  the groups against each other after the tree. Taking them out needs a
+  whole run, since every path into and out of group 0 moves while setup at
+  SS has 3.5 ps of margin; not tried. The own final check fails on it (17 of
+  18 on the database of a9fd009; design review, row 23).
 
 Known weaknesses, not limits of the specification:
 
