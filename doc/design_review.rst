@@ -176,5 +176,5 @@ runs/ give the figures before and after.
    * - 23
      - The own final check, given the targets of the clock-tree plan after the whole run at a9fd009, fails one of them on that run's final database: the mean func arrivals of groups 0 to 3 at SS are 344.8, 329.1, 290.8 and 300.1 ps, 54.0 ps apart, where the plan asks for 40 ps. Insertion (at most 376.9 ps) and skew within a group (at most 95.5 ps) meet theirs. Read on that database at SS without derates: the tree builder put two BUFx12 delay buffers (``delaybuf_46_clk``, ``delaybuf_47_clk``) on the ``clk`` trunk ahead of group 0's mux, whose clock input then arrives at 185.0 ps against 140.1 to 140.6 ps at the muxes of groups 1 to 3; below the muxes, group 1's tree is the deepest (12 buffers to its ungated flops, against 9 to 10 in the others). The flow has no step that measures the groups against each other after the tree. Sign-off's slack, clock and port skew checks pass with the spread as built.
      - minor
-     - None yet. Taking the two delay buffers out would bring group 0's mean about 45 ps earlier and, by the arrivals of this database, the means to within about 38 ps (an estimate, not a run). It moves every path into and out of group 0 by that amount while setup at SS has 3.5 ps of margin, so it needs a whole run of its own and was not tried. Until then the check stays failing and the item is listed as open.
+     - Not yet in the run of record. ``flow/cts_repair.tcl`` has a step behind ``GROUP_BALANCE=1``, off by default, that measures the group means after the macro clock gates are hung and takes out the delay buffer that only the latest group's mux input sees. Trial G (closure trials, to global route from the placed database of a9fd009) took out one buffer of 22.9 ps; then group 1, whose lateness lies below its mux, was the latest. At global route the spread fell from 64.3 to 58.9 ps on the placement estimate, setup after repair was +0.83 ps against +0.23 and hold buffers 6.46% against 6.71%, with no overflow. By the routed arrivals of a9fd009 the spread would come near 38 ps (an estimate, not a run). A whole run with the step on has not been made, so the check stays failing and the item is listed as open.
      - own final check, func group means at SS

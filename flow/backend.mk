@@ -6,7 +6,11 @@ BACKEND_OUT ?= $(RESULTS)
 BACKEND_REPORTS ?= $(REPORTS)
 CHAIN_FILE   ?= $(BACKEND_OUT)/tornio_pdec.chains
 OFFSETS_FILE ?= $(BACKEND_OUT)/tornio_pdec.offsets.toml
-BACKEND_ENV   = DONT_USE_CELLS="$(PNR_DONT_USE)" SCRATCH=$(BACKEND_OUT) THREADS=$(THREADS)
+# GROUP_BALANCE=1 takes out the tree builder's delay buffers ahead of the
+# latest group's mux (flow/cts_repair.tcl); off in the run of record
+GROUP_BALANCE ?= 0
+BACKEND_ENV   = DONT_USE_CELLS="$(PNR_DONT_USE)" SCRATCH=$(BACKEND_OUT) THREADS=$(THREADS) \
+                GROUP_BALANCE=$(GROUP_BALANCE)
 
 # The flow's own stages after detailed routing. Its final report skips the
 # IR analysis, which sign-off runs from the bumps, and the fakeregfiles

@@ -189,6 +189,100 @@ foreach gate $gates {
     [[[$gate findITerm CLK] getNet] getName] [gate_lead $gate $flop_mean]]
 }
 
+# Balance the group trees against each other (GROUP_BALANCE=1, off by
+# default until a whole run has judged it). The tree builder balances the
+# four group muxes' subtrees from its own estimate, and in the run at
+# a9fd009 it left two delay buffers on the clk trunk ahead of group 0's mux
+# (about 45 ps at SS) that made group 0 the latest group. Measure each
+# group's mean flop arrival at SS once the macro clock gates hang on their
+# nets, and take out the delay buffer that only the latest group's mux
+# input sees, while that group stays more than 20 ps later than the
+# earliest and the buffer's own delay does not overshoot.
+proc group_late_means {} {
+  set means {}
+  set sums [dict create 0 {0.0 0} 1 {0.0 0} 2 {0.0 0} 3 {0.0 0}]
+  foreach inst [[tornio::block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock_net [[$inst findITerm CLK] getNet]
+    set group [tornio::clock_group $clock_net]
+    if {$group ni {0 1 2 3} || [tornio::ring_clock $clock_net]} {
+      continue
+    }
+    set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      lassign [dict get $sums $group] total counted
+      dict set sums $group [list [expr {$total + $arrival}] [incr counted]]
+    }
+  }
+  foreach group {0 1 2 3} {
+    lassign [dict get $sums $group] total counted
+    lappend means [expr {$counted ? $total / $counted : 0.0}]
+  }
+  return $means
+}
+
+proc group_mux {group} {
+  foreach inst [[tornio::block] getInsts] {
+    if {[string map {\\ ""} [$inst getName]] eq "u_clock_ctrl.g_group\[$group\].u_mux.u_mux"} {
+      return $inst
+    }
+  }
+  error "no mux for group $group"
+}
+
+if {[info exists ::env(GROUP_BALANCE)] && $::env(GROUP_BALANCE) eq "1"} {
+  set means [group_late_means]
+  puts "Group mean flop arrivals at SS before balancing: [join [lmap m $means {format %.1f $m}] {, }] ps"
+  for {set round 0} {$round < 4} {incr round} {
+    set earliest [tcl::mathfunc::min {*}$means]
+    set late_group -1
+    set worst 0.0
+    foreach group {0 1 2 3} mean $means {
+      if {$mean - $earliest > max(20.0, $worst)} {
+        set worst [expr {$mean - $earliest}]
+        set late_group $group
+      }
+    }
+    if {$late_group < 0} {
+      break
+    }
+    # The delay buffer nearest the mux on its own branch of the trunk
+    set mux [group_mux $late_group]
+    set net [[$mux findITerm A1] getNet]
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set buffer [$driver getInst]
+    if {![string match delaybuf_* [$buffer getName]] || [$net getITermCount] != 2} {
+      puts "Group $late_group is [format %.1f $worst] ps late, with no delay buffer of its own ahead of its mux"
+      break
+    }
+    set input [[$buffer findITerm A] getNet]
+    set delay [expr {[get_property [get_pins [$buffer getName]/Y] arrival_max_rise] - [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
+    if {$delay > $worst + 10.0} {
+      puts "Group $late_group is [format %.1f $worst] ps late; [$buffer getName] ([format %.1f $delay] ps) would overshoot"
+      break
+    }
+    $buffer setDoNotTouch 0
+    $net setDoNotTouch 0
+    set mux_kept [$mux isDoNotTouch]
+    $mux setDoNotTouch 0
+    [$mux findITerm A1] disconnect
+    [$mux findITerm A1] connect $input
+    $mux setDoNotTouch $mux_kept
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm Y] disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    estimate_parasitics -placement
+    set means [group_late_means]
+    puts "Removed [format %.1f $delay] ps of delay buffer ahead of group $late_group's mux; means [join [lmap m $means {format %.1f $m}] {, }] ps"
+  }
+}
+
 # Balance the port registers of clk to the mean arrival of its flops. The
 # port budgets count from that mean, and the tree builder leaves registers
 # at the west edge, far from the tree's centre, over 50 ps late at SS. Each

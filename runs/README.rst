@@ -310,6 +310,19 @@ reaches the clock tree and routing.
      - 59,082
      - 7,736.8
      - `signoff_a9fd009.rst`
+   * - trial G (GROUP_BALANCE=1, from 4_0_scan of a9fd009)
+     - global route
+     - 32
+     - +0.83
+     - 0
+     -
+     -
+     - +11.00 (func, estimate)
+     - 0
+     -
+     -
+     -
+     - `closure_trials.rst`
 
 Figures of the bench come from ``signoff run --only bench``; the latest are in
 the README's table.

@@ -131,3 +131,53 @@ Timing at global route
 
 Not checked at these trials: detailed routing, DRC, LVS and the sign-off
 command itself, which the full runs cover.
+
+Group balance (trial G)
+-----------------------
+
+``trial G`` restarted from ``4_0_scan.odb`` of the run of record at a9fd009
+and took the clock-tree repair, stagger, shift hold and global route stages
+with ``GROUP_BALANCE=1`` (12 threads). After the macro clock gates were hung
+on their nets, the step read the group means (SS, with the flow's derates
+and the M5 clock-wire estimate) and took out one delay buffer::
+
+    Group mean flop arrivals at SS before balancing: 561.1, 555.0, 493.2, 518.3 ps
+    Removed 22.9 ps of delay buffer ahead of group 0's mux; means 537.8, 555.0, 493.2, 518.3 ps
+    Group 1 is 61.8 ps late, with no delay buffer of its own ahead of its mux
+
+Group 1 is then the latest, and its lateness lies below its mux (its tree is
+the deepest), which this step does not touch. The own final check's func
+session at SS, on each global-route database with the placement estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - group means (ps)
+     - spread
+     - largest skew in a group
+     - setup / hold at global route after repair
+     - hold buffers
+   * - run of record a9fd009
+     - 534.0, 528.6, 469.7, 493.6
+     - 64.3 ps
+     - 109.3 ps
+     - +0.23 / +10.08 ps
+     - 6.71%
+   * - trial G
+     - 512.1, 528.6, 469.7, 493.6
+     - 58.9 ps
+     - 109.3 ps
+     - +0.83 / +11.00 ps
+     - 6.46%
+
+Global route had no overflow in either. The placement estimate reads the
+trees slower than the routed extraction: on the routed database of a9fd009
+the same session gave a 54.0 ps spread and at most 95.5 ps of skew. Taking
+the 22.9 ps off group 0's routed mean of 344.8 ps would leave group 1
+(329.1 ps) the latest and the spread near 38 ps against 40; that is an
+estimate, not a run. The step is in the flow behind ``GROUP_BALANCE=1``,
+off by default, so that ``make signoff`` still builds the run of record;
+a whole run with it on has not been made. Not checked at this trial:
+detailed routing, the ECO stage, the shift spacing after routing and
+sign-off.

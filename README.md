@@ -153,10 +153,13 @@ Open:
 - the group clock trees' means at SS, 54.0 ps apart against the plan's
   40 ps. The tree builder put two delay buffers on the `clk` trunk ahead of
   group 0's mux (about 45 ps at SS), and the flow has no step that measures
-  the groups against each other after the tree. Taking them out needs a
-  whole run, since every path into and out of group 0 moves while setup at
-  SS has 3.5 ps of margin; not tried. The own final check fails on it (17 of
-  18 on the database of a9fd009; design review, row 23).
+  the groups against each other after the tree. A step that takes out the
+  buffer ahead of the latest group's mux is in the flow behind
+  `GROUP_BALANCE=1`, off by default; judged only to global route (trial G in
+  [runs/closure_trials.rst](runs/closure_trials.rst): spread 64.3 to 58.9 ps
+  on the placement estimate, setup +0.83 ps), not through a whole run. The
+  own final check fails on it (17 of 18 on the database of a9fd009; design
+  review, row 23).
 
 Known weaknesses, not limits of the specification:
 
