@@ -66,8 +66,7 @@ Each run is recorded under [runs/](runs/), with the table of runs in
 
 Release 1.0 is **not cut**, and the design is not signed off. The candidate
 is commit a9fd009, whose run of record gave `SIGNOFF OPEN` (as did the same
-design at ca378a1). The release
-needs `signoff run signoff/tornio_pdec.toml --release` after that run, and
+design at ca378a1). The release needs `signoff run signoff/tornio_pdec.toml --release` after that run, and
 the release bars allow nothing open, so with the mutant row in
 `signoff/pending` it was not run.
 
@@ -152,8 +151,8 @@ Open:
   `signoff/pending` (see Release 1.0).
 - the group clock trees' means at SS, 54.0 ps apart against the plan's
   40 ps. The tree builder put two delay buffers on the `clk` trunk ahead of
-  group 0's mux (about 45 ps at SS), and the flow has no step that measures
-  the groups against each other after the tree. A step that takes out the
+  group 0's mux (about 45 ps at SS), and the default flow has no step that
+  measures the groups against each other after the tree. A step that takes out the
   buffer ahead of the latest group's mux is in the flow behind
   `GROUP_BALANCE=1`, off by default; judged only to global route (trial G in
   [runs/closure_trials.rst](runs/closure_trials.rst): spread 64.3 to 58.9 ps
