@@ -198,6 +198,7 @@ foreach gate $gates {
 # nets, and take out the delay buffer that only the latest group's mux
 # input sees, while that group stays more than 20 ps later than the
 # earliest and the buffer's own delay does not overshoot.
+# Then delay the earliest groups ahead of their muxes (below).
 proc group_late_means {} {
   set means {}
   set sums [dict create 0 {0.0 0} 1 {0.0 0} 2 {0.0 0} 3 {0.0 0}]
@@ -280,6 +281,51 @@ if {[info exists ::env(GROUP_BALANCE)] && $::env(GROUP_BALANCE) eq "1"} {
     estimate_parasitics -placement
     set means [group_late_means]
     puts "Removed [format %.1f $delay] ps of delay buffer ahead of group $late_group's mux; means [join [lmap m $means {format %.1f $m}] {, }] ps"
+  }
+
+  # Group 1's lateness lies below its mux, in the deepest of the four group
+  # trees, which no buffer ahead of a mux takes out. Delay the earliest group
+  # instead: one BUFx12_ASAP7_75t_L (the tree builder's own delay buffer,
+  # about 23 ps at SS) ahead of its mux's clk input at a time, while the
+  # group is earlier than the latest by more than one and a half buffer
+  # delays, so that no group overshoots the latest. These muxes select clk
+  # in func and capture only; the shift path reaches them on the other input.
+  set delay_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set step 23.0
+  for {set round 0} {$round < 6} {incr round} {
+    set latest [tcl::mathfunc::max {*}$means]
+    set early_group -1
+    set gap 0.0
+    foreach group {0 1 2 3} mean $means {
+      if {$latest - $mean > max(1.5 * $step, $gap)} {
+        set gap [expr {$latest - $mean}]
+        set early_group $group
+      }
+    }
+    if {$early_group < 0} {
+      break
+    }
+    set mux [group_mux $early_group]
+    set mux_input [$mux findITerm A1]
+    set feed [$mux_input getNet]
+    set name "group_balance_${early_group}_$round"
+    set buffer [odb::dbInst_create $block $delay_master $name]
+    lassign [$mux getLocation] mux_x mux_y
+    $buffer setLocation $mux_x $mux_y
+    $buffer setPlacementStatus PLACED
+    set delayed [odb::dbNet_create $block ${name}_net]
+    $delayed setSigType CLOCK
+    set mux_kept [$mux isDoNotTouch]
+    $mux setDoNotTouch 0
+    $mux_input disconnect
+    $mux_input connect $delayed
+    $mux setDoNotTouch $mux_kept
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $delayed
+    estimate_parasitics -placement
+    set step [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+    set means [group_late_means]
+    puts "Delay buffer $name ([format %.1f $step] ps) ahead of group $early_group's mux, [format %.1f $gap] ps early; means [join [lmap m $means {format %.1f $m}] {, }] ps"
   }
 }
 
