@@ -63,6 +63,7 @@ final_cases=(
   "gate_tied|gate_tied|none|FAIL scan enables from scan_en|"
   "delay_line|delay_line|SS|FAIL shift spacing at SS|"
   "clock_late|clock_late|none|FAIL func clock insertion at SS,FAIL func clock skew per group at SS|FUNC_CORNERS=SS"
+  "macro_late|macro_late|none|FAIL macro clock lead at FF|FUNC_CORNERS=FF"
   "missing_db|-|none|FAIL database|DB=$work/missing.odb"
   "missing_chains|-|none|FAIL chain file|CHAINS=$work/missing.chains"
   "unparsed_chains|-|none|FAIL chain file|CHAINS=$work/unparsed.chains"

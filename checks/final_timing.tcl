@@ -287,6 +287,54 @@ if {$mode eq "shift"} {
         "within 40 ps"
     }
   }
+
+  # The macro clock lead of the clock-tree plan, which it sets at FF: each
+  # macro clock pin 50 ps ahead of the mean flop arrival of clk, within
+  # 40 ps. Nominal earliest arrivals, as the macros' hold is judged on them.
+  if {$corner eq "FF"} {
+    set flop_early {}
+    foreach group {0 1 2 3} {
+      if {[dict exists $nominal_groups $group]} {
+        lappend flop_early {*}[lmap pair [dict get $nominal_groups $group] {lindex $pair 0}]
+      }
+    }
+    set leads {}
+    set lead_problems {}
+    set macro_pins 0
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        incr macro_pins
+        set name "[plain [$inst getName]]/[[$iterm getMTerm] getName]"
+        set arrival [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_min_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6 || [llength $flop_early] == 0} {
+          lappend lead_problems "$name has no clock arrival"
+          continue
+        }
+        set lead [expr {[tcl::mathop::+ {*}$flop_early] / [llength $flop_early] - $arrival}]
+        lappend leads $lead
+        puts [format "  macro clock %s: arrival %.1f ps, lead %.1f ps" $name $arrival $lead]
+        if {abs($lead - 50.0) > 40.0} {
+          lappend lead_problems [format "%s: lead %.1f ps" $name $lead]
+        }
+      }
+    }
+    if {$macro_pins != 19} {
+      lappend lead_problems "$macro_pins macro clock pins, the design has 19"
+    }
+    set figure "no macro clock pin timed"
+    if {[llength $leads] > 0} {
+      set figure [format "%d macro clock pins, lead %.1f to %.1f ps before the mean flop arrival" \
+        [llength $leads] [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+    }
+    verdict "macro clock lead at FF" [expr {[llength $lead_problems] == 0}] $figure \
+      "50 ps within 40 ps at every macro clock pin" $lead_problems
+  }
 }
 
 finish

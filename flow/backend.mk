@@ -9,7 +9,7 @@ OFFSETS_FILE ?= $(BACKEND_OUT)/tornio_pdec.offsets.toml
 # GROUP_BALANCE=1 (the default) balances the four group trees after the
 # tree: it takes out the tree builder's delay buffers ahead of the latest
 # group's mux and puts delay buffers ahead of the earliest groups' muxes
-# (flow/cts_repair.tcl). 0 builds the design of the run at a9fd009.
+# (flow/cts_repair.tcl), then hangs the macro clock gates again.
 GROUP_BALANCE ?= 1
 BACKEND_ENV   = DONT_USE_CELLS="$(PNR_DONT_USE)" SCRATCH=$(BACKEND_OUT) THREADS=$(THREADS) \
                 GROUP_BALANCE=$(GROUP_BALANCE)

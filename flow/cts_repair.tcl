@@ -17,6 +17,17 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
+# The clock steps below measure nominal arrivals, as the plan's targets and
+# the own final check do; the constraints are read again before the repair,
+# which brings the derates back
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+set macro_cells [get_lib_cells -quiet {*/fakeram7_64x256 */fakeram7_128x64 */fakeregfile_64x64 */fakeregfile_128x64}]
+if {[llength $macro_cells] > 0} {
+  set_timing_derate -cell_delay -early 1.0 $macro_cells
+  set_timing_derate -cell_delay -late 1.0 $macro_cells
+  set_timing_derate -cell_check -late 1.0 $macro_cells
+}
 estimate_parasitics -placement
 
 # Arrivals at the fast corner, where the macros' 50 ps hold is judged
@@ -33,161 +44,187 @@ proc driver_iterm {net} {
   return NULL
 }
 
-# Mean clock arrival at the flops, at the slow corner
-report_worst_slack -max
-set total 0.0
-set counted 0
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == CLK"] {
-  set arrival [pin_arrival $pin]
-  if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
-    set total [expr {$total + $arrival}]
-    incr counted
-  }
-}
-set flop_mean [expr {$total / $counted}]
-puts [format "Mean flop clock arrival %.1f ps over %d flops" $flop_mean $counted]
-
-# Find the macro clock gates
-set gates {}
+# Mean earliest clock arrival at the flops of clk, at the fast corner. The
+# ring node's flops are on ring_clk and stay out. It is read again after
+# each move of the gates: in the run at a9fd009 it was read once, with the
+# gates still on the group roots, whose load made it 27 ps later than with
+# the gates hung, so the leads came out that much short of their target.
+set clk_flop_pins {}
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![tornio::ring_clock [[$inst findITerm CLK] getNet]]} {
+    lappend clk_flop_pins [get_pins [$inst getName]/CLK]
   }
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock] && $inst ni $gates} {
-      lappend gates $inst
+}
+proc flop_mean_now {} {
+  set total 0.0
+  set counted 0
+  foreach pin $::clk_flop_pins {
+    set arrival [pin_arrival $pin]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      set total [expr {$total + $arrival}]
+      incr counted
     }
   }
-}
-puts "[llength $gates] macro clock gates"
-if {[llength $gates] != 19} {
-  error "expected 19 macro clock gates, found [llength $gates]"
+  return [expr {$total / $counted}]
 }
 
-proc gate_lead {gate flop_mean} {
-  set lead 1e9
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      set lead [expr {min($lead, $flop_mean - [pin_arrival $pin])}]
-    }
-  }
-  return $lead
-}
+# Hang the macro clock gates on the tree nets that give their lead. The
+# steps run at the top level, since they share the flow's variables, and
+# run again after the group balance below, which moves the groups' arrivals.
+proc hang_macro_gates {} {
+  uplevel #0 {
+    unset -nocomplain best_cost best_net correction gate_delay
+    report_worst_slack -max
+    set flop_mean [flop_mean_now]
+    puts [format "Mean flop clock arrival %.1f ps over %d flops of clk" $flop_mean [llength $clk_flop_pins]]
 
-# True for a tree net that reaches its group mux through buffers alone. A
-# net behind a clock gate would make the macro clock follow that gate's enable.
-proc ungated {net} {
-  for {set depth 0} {$depth < 100} {incr depth} {
-    set driver [driver_iterm $net]
-    if {$driver eq "NULL"} {
-      return 0
-    }
-    set inst [$driver getInst]
-    if {[regexp {^u_clock_ctrl\.g_group\[[0-3]\]\.u_mux\.u_mux$} [tornio::plain [$inst getName]]]} {
-      return 1
-    }
-    if {![regexp {^(BUF|CKBUF)} [[$inst getMaster] getName]]} {
-      return 0
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return 0
-}
-
-# Clock tree nets, with the arrival at their driver
-set tree_nets {}
-foreach net [$block getNets] {
-  if {![regexp {^(clknet|delaynet)_} [$net getName]]} {
-    continue
-  }
-  set driver [driver_iterm $net]
-  if {$driver eq "NULL"} {
-    continue
-  }
-  set inst [$driver getInst]
-  lassign [$inst getLocation] x y
-  set arrival [pin_arrival [get_pins [$inst getName]/[[$driver getMTerm] getName]]]
-  if {[string is double -strict $arrival] && abs($arrival) < 1e6 && [ungated $net]} {
-    lappend tree_nets [list $net $x $y $arrival]
-  }
-}
-puts "[llength $tree_nets] clock tree nets"
-
-# The tree was built without the macro clock gates, which hang on their
-# group clock roots. Move each to the tree net near it whose arrival gives
-# the lead. The wire to the net and the load added to it move the arrival,
-# so the choice is measured and its target corrected over a few rounds.
-# A net takes one gate at most, and any group's tree serves, since all
-# four carry clk in func and capture and these gates are closed in shift.
-# A late macro clock costs hold buffers on every input, an early one only
-# some setup on the write paths, so a late lead counts double
-proc lead_cost {lead target} {
-  return [expr {$lead < $target ? 2.0 * ($target - $lead) : $lead - $target}]
-}
-
-set reach [tornio::dbu 100]
-foreach gate $gates {
-  set gate_delay($gate) [expr {[pin_arrival [get_pins [$gate getName]/GCLK]] - [pin_arrival [get_pins [$gate getName]/CLK]]}]
-  set correction($gate) 0.0
-}
-for {set round 1} {$round <= 4} {incr round} {
-  set taken {}
-  foreach gate $gates {
-    set target [expr {$flop_mean - $macro_lead - $gate_delay($gate) + $correction($gate)}]
-    lassign [$gate getLocation] gate_x gate_y
-    set choice ""
-    set choice_error 1e9
-    foreach entry $tree_nets {
-      lassign $entry net x y arrival
-      if {[dict exists $taken $net] || abs($x - $gate_x) + abs($y - $gate_y) > $reach} {
+    # Find the macro clock gates
+    set gates {}
+    foreach inst [$block getInsts] {
+      if {![string match ICG* [[$inst getMaster] getName]]} {
         continue
       }
-      set error [expr {abs($arrival - $target)}]
-      if {$error < $choice_error} {
-        set choice $net
-        set choice_error $error
+      foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock] && $inst ni $gates} {
+          lappend gates $inst
+        }
       }
     }
-    if {$choice eq ""} {
-      continue
+    puts "[llength $gates] macro clock gates"
+    if {[llength $gates] != 19} {
+      error "expected 19 macro clock gates, found [llength $gates]"
     }
-    dict set taken $choice 1
-    set clock_iterm [$gate findITerm CLK]
-    $clock_iterm disconnect
-    $clock_iterm connect $choice
-  }
-  estimate_parasitics -placement
-  set worst 0.0
-  foreach gate $gates {
-    set lead [gate_lead $gate $flop_mean]
-    set correction($gate) [expr {$correction($gate) + $lead - $macro_lead}]
-    set worst [expr {max($worst, abs($lead - $macro_lead))}]
-    set cost [lead_cost $lead $macro_lead]
-    if {![info exists best_cost($gate)] || $cost < $best_cost($gate)} {
-      set best_cost($gate) $cost
-      set best_net($gate) [[$gate findITerm CLK] getNet]
-    }
-  }
-  puts [format "Macro clock lead, round %d: largest error %.1f ps" $round $worst]
-}
 
-# Keep each gate's best round, unless another gate took that net first
-set taken {}
-foreach gate [lsort -command {apply {{a b} {
-    expr {$::best_cost($a) < $::best_cost($b) ? -1 : $::best_cost($a) > $::best_cost($b)}}}} $gates] {
-  set clock_iterm [$gate findITerm CLK]
-  if {![dict exists $taken $best_net($gate)]} {
-    $clock_iterm disconnect
-    $clock_iterm connect $best_net($gate)
+    proc gate_lead {gate flop_mean} {
+      set lead 1e9
+      foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+          set lead [expr {min($lead, $flop_mean - [pin_arrival $pin])}]
+        }
+      }
+      return $lead
+    }
+
+    # True for a tree net that reaches its group mux through buffers alone. A
+    # net behind a clock gate would make the macro clock follow that gate's enable.
+    proc ungated {net} {
+      for {set depth 0} {$depth < 100} {incr depth} {
+        set driver [driver_iterm $net]
+        if {$driver eq "NULL"} {
+          return 0
+        }
+        set inst [$driver getInst]
+        if {[regexp {^u_clock_ctrl\.g_group\[[0-3]\]\.u_mux\.u_mux$} [tornio::plain [$inst getName]]]} {
+          return 1
+        }
+        if {![regexp {^(BUF|CKBUF)} [[$inst getMaster] getName]]} {
+          return 0
+        }
+        set net [[$inst findITerm A] getNet]
+      }
+      return 0
+    }
+
+    # Clock tree nets, with the arrival at their driver
+    set tree_nets {}
+    foreach net [$block getNets] {
+      if {![regexp {^(clknet|delaynet)_} [$net getName]]} {
+        continue
+      }
+      set driver [driver_iterm $net]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      lassign [$inst getLocation] x y
+      set arrival [pin_arrival [get_pins [$inst getName]/[[$driver getMTerm] getName]]]
+      if {[string is double -strict $arrival] && abs($arrival) < 1e6 && [ungated $net]} {
+        lappend tree_nets [list $net $x $y $arrival]
+      }
+    }
+    puts "[llength $tree_nets] clock tree nets"
+
+    # The tree was built without the macro clock gates, which hang on their
+    # group clock roots. Move each to the tree net near it whose arrival gives
+    # the lead. The wire to the net and the load added to it move the arrival,
+    # so the choice is measured and its target corrected over a few rounds.
+    # A net takes one gate at most, and any group's tree serves, since all
+    # four carry clk in func and capture and these gates are closed in shift.
+    # A late macro clock costs hold buffers on every input, an early one only
+    # some setup on the write paths, so a late lead counts double
+    proc lead_cost {lead target} {
+      return [expr {$lead < $target ? 2.0 * ($target - $lead) : $lead - $target}]
+    }
+
+    set reach [tornio::dbu 100]
+    foreach gate $gates {
+      set gate_delay($gate) [expr {[pin_arrival [get_pins [$gate getName]/GCLK]] - [pin_arrival [get_pins [$gate getName]/CLK]]}]
+      set correction($gate) 0.0
+    }
+    for {set round 1} {$round <= 4} {incr round} {
+      set taken {}
+      foreach gate $gates {
+        set target [expr {$flop_mean - $macro_lead - $gate_delay($gate) + $correction($gate)}]
+        lassign [$gate getLocation] gate_x gate_y
+        set choice ""
+        set choice_error 1e9
+        foreach entry $tree_nets {
+          lassign $entry net x y arrival
+          if {[dict exists $taken $net] || abs($x - $gate_x) + abs($y - $gate_y) > $reach} {
+            continue
+          }
+          set error [expr {abs($arrival - $target)}]
+          if {$error < $choice_error} {
+            set choice $net
+            set choice_error $error
+          }
+        }
+        if {$choice eq ""} {
+          continue
+        }
+        dict set taken $choice 1
+        set clock_iterm [$gate findITerm CLK]
+        $clock_iterm disconnect
+        $clock_iterm connect $choice
+      }
+      estimate_parasitics -placement
+      set flop_mean [flop_mean_now]
+      set worst 0.0
+      foreach gate $gates {
+        set lead [gate_lead $gate $flop_mean]
+        set correction($gate) [expr {$correction($gate) + $lead - $macro_lead}]
+        set worst [expr {max($worst, abs($lead - $macro_lead))}]
+        set cost [lead_cost $lead $macro_lead]
+        if {![info exists best_cost($gate)] || $cost < $best_cost($gate)} {
+          set best_cost($gate) $cost
+          set best_net($gate) [[$gate findITerm CLK] getNet]
+        }
+      }
+      puts [format "Macro clock lead, round %d: mean flop arrival %.1f ps, largest error %.1f ps" $round $flop_mean $worst]
+    }
+
+    # Keep each gate's best round, unless another gate took that net first
+    set taken {}
+    foreach gate [lsort -command {apply {{a b} {
+        expr {$::best_cost($a) < $::best_cost($b) ? -1 : $::best_cost($a) > $::best_cost($b)}}}} $gates] {
+      set clock_iterm [$gate findITerm CLK]
+      if {![dict exists $taken $best_net($gate)]} {
+        $clock_iterm disconnect
+        $clock_iterm connect $best_net($gate)
+      }
+      dict set taken [$clock_iterm getNet] 1
+    }
+    estimate_parasitics -placement
+    set flop_mean [flop_mean_now]
+    foreach gate $gates {
+      puts [format "Macro clock gate %s on %s: lead %.1f ps" [$gate getName] \
+        [[[$gate findITerm CLK] getNet] getName] [gate_lead $gate $flop_mean]]
+    }
+
   }
-  dict set taken [$clock_iterm getNet] 1
 }
-estimate_parasitics -placement
-foreach gate $gates {
-  puts [format "Macro clock gate %s on %s: lead %.1f ps" [$gate getName] \
-    [[[$gate findITerm CLK] getNet] getName] [gate_lead $gate $flop_mean]]
-}
+hang_macro_gates
 
 # Balance the group trees against each other (GROUP_BALANCE=1, off by
 # default until a whole run has judged it). The tree builder balances the
@@ -195,7 +232,7 @@ foreach gate $gates {
 # a9fd009 it left two delay buffers on the clk trunk ahead of group 0's mux
 # (about 45 ps at SS) that made group 0 the latest group. Measure each
 # group's mean flop arrival at SS once the macro clock gates hang on their
-# nets, and take out the delay buffer that only the latest group's mux
+# nets (before that, the gates load the groups' roots), and take out the delay buffer that only the latest group's mux
 # input sees, while that group stays more than 20 ps later than the
 # earliest and the buffer's own delay does not overshoot.
 # Then delay the earliest groups ahead of their muxes (below).
@@ -327,6 +364,11 @@ if {[info exists ::env(GROUP_BALANCE)] && $::env(GROUP_BALANCE) eq "1"} {
     set means [group_late_means]
     puts "Delay buffer $name ([format %.1f $step] ps) ahead of group $early_group's mux, [format %.1f $gap] ps early; means [join [lmap m $means {format %.1f $m}] {, }] ps"
   }
+
+  # The groups' arrivals moved, and with them the mean flop arrival and the
+  # arrival at each gate's net: hang the macro clock gates again
+  puts "Macro clock gates hung again after the group balance"
+  hang_macro_gates
 }
 
 # Balance the port registers of clk to the mean arrival of its flops. The

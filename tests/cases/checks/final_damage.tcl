@@ -224,6 +224,42 @@ switch $damage {
     move_pin [$flop findITerm CLK] $net
     puts "Clocked [plain [$flop getName]] through 12 delay cells"
   }
+  macro_late {
+    # Clock one macro through six delay cells after its clock gate, which
+    # puts its clock pin about 200 ps later at FF and its lead far below 10 ps
+    set pin ""
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
+          set pin $iterm
+          break
+        }
+      }
+      if {$pin ne ""} {
+        break
+      }
+    }
+    if {$pin eq ""} {
+      error "no macro clock pin"
+    }
+    set master [$db findMaster HB4xp67_ASAP7_75t_SL]
+    set macro [$pin getInst]
+    lassign [$macro getLocation] x y
+    set net [$pin getNet]
+    for {set cell 0} {$cell < 6} {incr cell} {
+      set delay [odb::dbInst_create $block $master damage_macro_delay_$cell]
+      $delay setLocation $x $y
+      $delay setPlacementStatus PLACED
+      [$delay findITerm A] connect $net
+      set net [odb::dbNet_create $block damage_macro_late_$cell]
+      [$delay findITerm Y] connect $net
+    }
+    move_pin $pin $net
+    puts "Clocked [plain [$macro getName]]/[[$pin getMTerm] getName] through 6 delay cells"
+  }
   delay_line {
     # Build the delay line from fast buffers
     set fast [$db findMaster BUFx2_ASAP7_75t_SL]
