@@ -176,5 +176,20 @@ runs/ give the figures before and after.
    * - 23
      - The own final check, given the targets of the clock-tree plan after the whole run at a9fd009, fails one of them on that run's final database: the mean func arrivals of groups 0 to 3 at SS are 344.8, 329.1, 290.8 and 300.1 ps, 54.0 ps apart, where the plan asks for 40 ps. Insertion (at most 376.9 ps) and skew within a group (at most 95.5 ps) meet theirs. Read on that database at SS without derates: the tree builder put two BUFx12 delay buffers (``delaybuf_46_clk``, ``delaybuf_47_clk``) on the ``clk`` trunk ahead of group 0's mux, whose clock input then arrives at 185.0 ps against 140.1 to 140.6 ps at the muxes of groups 1 to 3; below the muxes, group 1's tree is the deepest (12 buffers to its ungated flops, against 9 to 10 in the others). The flow has no step that measures the groups against each other after the tree. Sign-off's slack, clock and port skew checks pass with the spread as built.
      - minor
-     - Not yet in the run of record. ``flow/cts_repair.tcl`` has a step behind ``GROUP_BALANCE=1``, off by default, that measures the group means after the macro clock gates are hung and takes out the delay buffer that only the latest group's mux input sees. Trial G (closure trials, to global route from the placed database of a9fd009) took out one buffer of 22.9 ps; then group 1, whose lateness lies below its mux, was the latest. At global route the spread fell from 64.3 to 58.9 ps on the placement estimate, setup after repair was +0.83 ps against +0.23 and hold buffers 6.46% against 6.71%, with no overflow. By the routed arrivals of a9fd009 the spread would come near 38 ps (an estimate, not a run). A whole run with the step on has not been made, so the check stays failing and the item is listed as open.
-     - own final check, func group means at SS
+     - ``flow/cts_repair.tcl`` (``GROUP_BALANCE=1``, the default since 00c931e) measures the group means once the macro clock gates are hung, takes out the delay buffer that only the latest group's mux input sees, and puts BUFx12 delay buffers ahead of the earliest groups' muxes while a group is more than one and a half buffer delays early; the gates are then hung again (row 24). Trials G, H and K in the closure trials judged it at global route (spread 64.3 ps at a9fd009, 16.4 to 25.0 ps with the step, on the placement estimate). In the whole run at 00c931e the routed means were 323.0, 328.7, 314.4 and 301.6 ps, 27.0 ps apart, and the check passed; that run missed sign-off's setup at SS (row 25), so the run of record is still a9fd009, where this check fails.
+     - own final check, func group means at SS; whole run at 00c931e
+   * - 24
+     - The own final check, given the plan's macro clock lead (each of the 19 macro clock pins 50 ps ahead of the mean flop arrival of ``clk`` at FF, within 40 ps), fails on the final database of a9fd009: leads 3.9 to 43.5 ps, where the clock-tree stage had reported 31.2 to 87.1 ps. The stage read the mean flop arrival once, while the gates still hung on the group roots, whose load made that mean 27 ps later than with the gates hung; it also counted the ring node's flops and the derates.
+     - minor
+     - The stage reads the mean of the ``clk`` flops again after every move of the gates, at nominal delays, and hangs the gates again after the group balance (row 23). Trial K: leads 41.2 to 75.9 ps at global route (5.8 to 64.6 at a9fd009). A lead aimed 30 ps higher (trial J) overshot to 112.1 ps, since the 30 ps had been the stale mean, not routing.
+     - own final check, macro clock lead at FF (with a damaged-database case); whole run at 00c931e: 17.5 to 69.7 ps, passed
+   * - 25
+     - The whole run at 00c931e misses setup at SS by 10.47 ps (func and capture, 33 endpoints), ``dec_ready`` to ``u_core.u_output.word[4]``, through a 35.0 ps hold buffer that the ECO stage put on ``dec_ready``; the ECO stage's last summary read -2.52 ps. The port budgets count from the register whose clock arrival is the mean, which the constraints pick when they are read, and the ECO stage read them before the parasitics, with no wire load.
+     - serious
+     - ``flow/eco.tcl`` reads the parasitics, then the constraints, then the parasitics again for the output load. Trial L ran the changed stage on the routed database of 00c931e: 26 cells added against 66, setup +1.26 ps at SS and hold +9.52 ps at FF, equal in fresh sessions of one corner, and that path at +16.43 ps with no hold buffer.
+     - trial L (ECO stage only); a whole run with the change has not been made
+   * - 26
+     - In the whole run at 00c931e the shift timing model at SS differs from flat timing by 34.3 to 40.8 ps on all 16 scan ports (tolerance 18 ps; 9.1 ps at a9fd009). The flat side moved (``scan_in[7]`` setup slack 1,253.2 ps at a9fd009, 1,309.1 ps here) while the model side moved by 16.8 ps, and the written constraints count from the same register as at a9fd009. The register that the flat session picks for the budgets was not read.
+     - minor
+     - None yet; open. The func models and the shift model at FF pass.
+     - views read-back, shift SS; whole run at 00c931e

@@ -572,6 +572,18 @@ group flops within 25 ps at SS. A register further away is moved to a net
 of its own tree (one behind the same clock gate or mux) whose driver gives
 the mean, within 80 um of it.
 
+The tree builder balances the four group muxes' subtrees from its own
+estimate, and the macro clock gates are not in it. After the tree the flow
+hangs the 19 macro clock gates, each on the tree net within 100 um whose
+arrival gives the 50 ps lead, measured at nominal delays against the mean
+earliest arrival of the ``clk`` flops at FF, which it reads again after every
+move. It then measures the mean arrival of each group at SS, takes out a
+delay buffer of the tree builder that only the latest group's mux input
+sees, and puts BUFx12 delay buffers ahead of the ``clk`` input of the
+earliest group's mux, one at a time, while that group is more than one and
+a half buffer delays early. The balance moves the groups' arrivals, so the
+macro clock gates are then hung again.
+
 In shift the ring flops take the group-0 tap through the ring tree, which is
 about 100 ps shorter at FF than the group-0 tree, so chain hops between
 them and group-0 flops would need hold delay. The flow puts delay cells
@@ -602,10 +614,19 @@ and 452.3 ps at FF. In func at SS the groups' insertion (latest arrival) is
 targets, and the skew within a group at most 95.5 ps (ring 4.2 ps). The
 group means, 344.8, 329.1, 290.8 and 300.1 ps, are 54.0 ps apart, which
 misses the 40 ps of the plan: the tree builder put two delay buffers on
-the ``clk`` trunk ahead of group 0's mux (about 45 ps), and the flow does
-not yet measure the groups against each other after the tree (design
-review, row 23). Sign-off measured a
+the ``clk`` trunk ahead of group 0's mux (about 45 ps), and that flow did
+not measure the groups against each other after the tree (design review,
+row 23). Its macro clock pins lead the mean flop arrival at FF by 3.9 to
+43.5 ps, one pin short of the plan's 10 ps (row 24). Sign-off measured a
 clock slew of 34.0 ps at TT and a port skew of 37.2 ps at SS.
+
+The balance and the second hanging of the macro clock gates described
+above came after that run. In the whole run at 00c931e, which had them, the
+group means at SS were 323.0, 328.7, 314.4 and 301.6 ps (27.0 ps apart),
+the insertion at most 376.7 ps, the skew within a group at most 95.5 ps,
+the macro clock leads 17.5 to 69.7 ps, the clock slew 35.2 ps at TT and the
+port skew 27.7 ps at SS; that run did not pass sign-off (design review,
+rows 25 and 26).
 
 There are no asynchronous resets, because no scan flop of the kit has one.
 ``rst_n`` and ``ring_rst_n`` are active low and pass two synchronizing flops

@@ -109,6 +109,7 @@ proc read_parasitics {spef} {
 # Finish: final func timing, names, chain file and fill cells
 if {$pass eq "finish"} {
   tornio::read_corners {{slow SS} {fast FF}}
+  read_parasitics $::env(ECO_SPEF)
   set ::clock_tree_built 1
   read_sdc $func_sdc
   set_propagated_clock [all_clocks]
@@ -198,15 +199,22 @@ proc all_pin_places {block} {
   return $result
 }
 
-# Read this pass's mode on the extracted wires
-set ::clock_tree_built 1
-read_sdc [expr {$pass eq "func" ? $func_sdc : $shift_sdc}]
-set_propagated_clock [all_clocks]
-
 # Estimate every net from placement, then overwrite the routed ones from the
 # SPEF. The resizer then estimates each net it edits again, instead of
 # keeping the SPEF of the whole net on the driver that it has split.
 estimate_parasitics -placement
+read_parasitics $spef
+
+# Read this pass's mode on the extracted wires. The port budgets count from
+# the register whose clock arrival is the mean, which the constraints pick
+# when they are read, so they are read after the parasitics. Read before
+# them, in the run at 00c931e, they picked another register, and the ECO
+# saw -2.52 ps at SS where sign-off saw -10.47 ps on the same database
+# (dec_ready to u_output.word[4]). The parasitics are read again, since the
+# constraints' output load comes after them.
+set ::clock_tree_built 1
+read_sdc [expr {$pass eq "func" ? $func_sdc : $shift_sdc}]
+set_propagated_clock [all_clocks]
 read_parasitics $spef
 summary "Routed, $pass, before the ECO"
 

@@ -323,6 +323,71 @@ reaches the clock tree and routing.
      -
      -
      - `closure_trials.rst`
+   * - trial H (delay ahead of the earliest groups)
+     - global route
+     - 32
+     - -0.05
+     - 0
+     -
+     -
+     - +10.17 (func, estimate)
+     - 0
+     -
+     - 
+     - 
+     - `closure_trials.rst`
+   * - trial J (gates hung again, lead aimed at 80 ps)
+     - global route
+     - 32
+     - +0.58
+     - 0
+     -
+     -
+     - +10.33 (func, estimate)
+     - 0
+     -
+     - 57,905 (standard)
+     - 7,650.0
+     - `closure_trials.rst`
+   * - trial K (lead read against a fresh mean, aimed at 50 ps)
+     - global route
+     - 32
+     - +0.14
+     - 0
+     -
+     -
+     - +10.39 (func, estimate)
+     - 0
+     -
+     - 57,303 (standard)
+     - 7,606.1
+     - `closure_trials.rst`
+   * - whole run (00c931e)
+     - sign-off
+     - 32
+     - -10.5
+     - -122.9
+     - -10.5
+     - +189.3
+     - +9.9 FF (func)
+     - 0
+     - 0
+     - 57,369 (standard)
+     - 7,611.5
+     - `signoff_00c931e.rst`
+   * - trial L (ECO reads the constraints after the parasitics, from 5_2_route of 00c931e)
+     - ECO stage
+     - 32
+     - +1.26
+     - 0
+     -
+     - +189.47 (flow, before its ECO)
+     - +9.52 FF (func)
+     - 
+     - 0 (router)
+     -
+     -
+     - `closure_trials.rst`
 
 Figures of the bench come from ``signoff run --only bench``; the latest are in
 the README's table.

@@ -181,3 +181,163 @@ off by default, so that ``make signoff`` still builds the run of record;
 a whole run with it on has not been made. Not checked at this trial:
 detailed routing, the ECO stage, the shift spacing after routing and
 sign-off.
+
+Group balance and macro clock lead (trials H to K)
+--------------------------------------------------
+
+All four restarted from ``4_0_scan.odb`` of the run of record at a9fd009
+and took the clock-tree repair, stagger, shift hold and global route stages
+(12 threads, ``GROUP_BALANCE=1``). The figures at global route come from the
+own final check's func sessions run on each ``5_1_grt.odb`` (placement
+estimate, nominal delays) and from its parent session with no clock sessions
+(hold buffers).
+
+``trial H`` added to the step of trial G: once the latest group has no delay
+buffer of its own to take out, the earliest group gets one BUFx12 delay
+buffer ahead of its mux's ``clk`` input at a time, while it is more than one
+and a half buffer delays early, so that no group passes the latest::
+
+    Removed 22.9 ps of delay buffer ahead of group 0's mux; means 537.8, 555.0, 493.2, 518.3 ps
+    Group 1 is 61.8 ps late, with no delay buffer of its own ahead of its mux
+    Delay buffer group_balance_2_0 (23.4 ps) ahead of group 2's mux, 61.8 ps early; means 538.5, 555.0, 516.8, 518.3 ps
+    Delay buffer group_balance_2_1 (22.8 ps) ahead of group 2's mux, 38.2 ps early; means 538.5, 555.0, 540.2, 518.3 ps
+    Delay buffer group_balance_3_2 (23.2 ps) ahead of group 3's mux, 36.7 ps early; means 538.5, 555.6, 540.2, 541.7 ps
+
+The own check given the plan's macro clock lead (each macro clock pin
+50 ps ahead of the mean flop arrival at FF, within 40 ps) then failed on the
+routed database of a9fd009 itself: leads 3.9 to 43.5 ps, the mean-flop
+arrival of ``clk`` at 174 ps. The tree stage had reported 31.2 to 87.1 ps.
+The step hangs each of the 19 macro clock gates on a tree net and measured
+the leads against a mean flop arrival read once, while the gates still hung
+on the group roots; their load made that mean 27 ps later than with the
+gates hung (295.2 against 268.5 ps in trial J). Trial H moved group arrivals
+after the gates were hung, which would shift their leads again, so it was
+not taken further.
+
+``trial I`` ran the balance before the gates were hung. With the 19 gates
+on the group roots the group means read 753.0, 712.1, 492.4 and 585.9 ps,
+and the step put six buffers ahead of group 2 and 3's muxes. The balance is
+only meaningful with the gates hung, so the trial was stopped in the repair.
+
+``trial J`` hung the gates, balanced the groups and hung the gates again
+(mean read anew at the second hanging), with the lead aimed at 80 ps on the
+belief that routing takes 30 ps off the estimate. On the databases of
+a9fd009 the estimate at global route and the routed leads differ by 5 ps on
+average (mean 30.8 against 25.7 ps; single gates 32 ps below to 19 ps
+above), so the 30 ps were the stale mean, not routing. Trial J's leads at
+global route were 36.3 to 112.1 ps, seven pins over 90 ps.
+
+``trial K`` reads the mean flop arrival of ``clk`` (ring node's flops left
+out) anew after every move of the gates, measures the tree steps at nominal
+delays as the plan and the check do (the constraints, read again before the
+repair, bring the derates back), aims the lead at 50 ps, and hangs the gates
+again after the balance::
+
+    Group mean flop arrivals at SS before balancing: 532.5, 529.2, 474.6, 507.5 ps
+    Removed 21.8 ps of delay buffer ahead of group 0's mux; means 510.3, 529.2, 474.6, 507.5 ps
+    Group 1 is 54.6 ps late, with no delay buffer of its own ahead of its mux
+    Delay buffer group_balance_2_0 (22.3 ps) ahead of group 2's mux, 54.6 ps early; means 511.0, 529.2, 497.1, 507.5 ps
+    Macro clock gates hung again after the group balance
+    Macro clock lead, round 4: mean flop arrival 285.4 ps, largest error 26.5 ps
+
+.. list-table:: At global route, placement estimate, nominal
+   :header-rows: 1
+
+   * - database
+     - group means at SS (ps)
+     - spread
+     - largest skew in a group
+     - macro clock lead at FF
+     - setup / hold after repair
+     - hold buffers
+   * - run of record a9fd009
+     - 534.0, 528.6, 469.7, 493.6
+     - 64.3 ps
+     - 109.3 ps
+     - 5.8 to 64.6 ps
+     - +0.23 / +10.08 ps
+     - 6.71%
+   * - trial H
+     - 512.8, 529.2, 514.6, 515.8
+     - 16.4 ps
+     - 109.3 ps
+     - not read
+     - -0.05 / +10.17 ps
+     - not read
+   * - trial J
+     - 529.1, 531.6, 510.0, 509.7
+     - 21.9 ps
+     - 89.3 ps
+     - 36.3 to 112.1 ps
+     - +0.58 / +10.33 ps
+     - 5.70%
+   * - trial K
+     - 509.2, 524.6, 500.2, 499.6
+     - 25.0 ps
+     - 91.8 ps
+     - 41.2 to 75.9 ps
+     - +0.14 / +10.39 ps
+     - 5.15%
+
+None overflowed at global route. The shift spacing estimates of the stagger
+stage in trial K were 449.3, 413.3 and 377.6 ps at FF before its delay
+cells (0, 2 and 5 cells, as at a9fd009). Trial K's steps went into the flow
+as the default (``GROUP_BALANCE=1``) and were taken through a whole run
+(``runs/signoff_00c931e.rst``).
+
+ECO port budgets (trial L)
+--------------------------
+
+The whole run at 00c931e (``runs/signoff_00c931e.rst``) missed setup at SS
+in sign-off by 10.47 ps, from ``dec_ready`` to ``u_core.u_output.word[4]``,
+with 33 endpoints, while the ECO stage's last summary of that run read
+-2.52 ps with one violator. A session of one corner (SS) on the ECO's output
+database with its extracted SPEF read -10.47 ps, as sign-off did, and on the
+ECO's input (``5_2_route.odb``) that path had +16.6 ps. On the output, the
+path runs through ``hold21371`` (BUFx2, 35.0 ps), which the ECO's hold
+repair had put on ``dec_ready``.
+
+The port budgets count from the register whose clock arrival is the mean,
+which the constraints pick when they are read (``at_mean_arrival``). The ECO
+read them before the parasitics, so it picked its reference register on a
+database with no wire load, timed the port paths against that register,
+and repaired hold and setup against budgets that sign-off does not use.
+The ECO now reads the parasitics first, then the constraints, then the
+parasitics again for the output load that the constraints set.
+
+``trial L`` ran the changed ECO stage on ``5_2_route.odb`` and the input
+SPEF of the run at 00c931e (12 threads). Before its repair it read the same
+worst setup as before (-5.14 ps at SS) but hold at FF of +4.06 ps against
++0.84 ps, and it added 26 cells and resized 2, against 66 and 2, with 0
+router violations after 998 s of detailed route. Its summary after the
+repair, and fresh one-corner sessions on its output database and SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reading
+     - func setup SS
+     - func hold SS
+     - func setup FF
+     - func hold FF
+   * - ECO summary, trial L
+     - +1.26 ps
+     - +16.36 ps
+     - +198.02 ps
+     - +9.52 ps
+   * - one-corner sessions, trial L
+     - +1.26 ps, 0 endpoints miss
+     - +16.36 ps
+     - +197.82 ps
+     - +9.52 ps, 0 endpoints miss
+   * - sign-off, run at 00c931e
+     - -10.47 ps, 33 endpoints miss
+     - see its record
+     - see its record
+     - see its record
+
+``dec_ready`` to ``u_core.u_output.word[4]`` has +16.43 ps in trial L, with
+no hold buffer on it. The shift pass changed nothing, as in the run. The
+trial stopped at the ECO stage: fill, the final database, sign-off and the
+views were not run on its output, so its figures are the flow's and the
+one-corner sessions', not sign-off's.

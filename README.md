@@ -19,9 +19,22 @@ for figure on a replaced machine. Its verdict is `SIGNOFF OPEN` with 27
 checks passed: only the mutant bar is open (24 of 30 caught, 26 needed), on
 its row in `signoff/pending`. Every timing, electrical, clock, physical and
 power check of sign-off passed, and so did every own check of the run. One
-own target added after it, the balance of the four group clock trees, fails
-on its final database (see Status). The layout picture, drawn from the final
-database of either run, is the same pixel for pixel.
+own targets added after it, the balance of the four group clock trees and
+the macro clock lead, fail on its final database (see Status). The layout
+picture, drawn from the final database of either run, is the same pixel for
+pixel.
+
+The flow on main is not the flow of the run of record. Since a9fd009 it
+balances the group clock trees, hangs the macro clock gates against a fresh
+mean, and its ECO stage reads the constraints after the parasitics. A whole
+run with the first two, at 00c931e
+([runs/signoff_00c931e.rst](runs/signoff_00c931e.rst)), passed every own
+check, the clock-tree targets included, but gave `SIGNOFF FAIL`: setup at SS
+missed by 10.5 ps on a port path that its ECO stage had timed against the
+wrong reference register, and the shift model at SS was 40.8 ps off flat
+timing. The ECO change was judged on that run's routed database only (trial
+L: setup +1.26 ps at SS). `make signoff` at the head of main has not been
+run whole.
 
 ## Targets and measured figures
 
@@ -47,7 +60,8 @@ another run names it.
 | shift group spacing | at least 400 ps at every corner | groups 0-1 / 1-2 / 2-3: SS 730.6 / 695.5 / 718.7 ps, TT 543.2 / 521.6 / 546.2, FF 444.1 / 428.9 / 452.3 | own final check |
 | group shares | none over 27% of scan flops | 25.32, 24.78, 24.72, 25.18% | own floorplan check |
 | chain lengths | within 5% | 423 to 434 cells (2.60%) | own final check |
-| clock trees, func at SS (plan of the specification, section Clock trees) | insertion at most 600 ps, skew at most 100 ps a group; group means within 40 ps | insertion 376.9 ps, skew 95.5 ps; means 344.8 / 329.1 / 290.8 / 300.1 ps, 54.0 ps apart (**missed**) | own final check, run on the database of a9fd009 after the run |
+| clock trees, func at SS (plan of the specification, section Clock trees) | insertion at most 600 ps, skew at most 100 ps a group; group means within 40 ps | insertion 376.9 ps, skew 95.5 ps; means 344.8 / 329.1 / 290.8 / 300.1 ps, 54.0 ps apart (**missed**); whole run at 00c931e: 27.0 ps apart | own final check, run on the database of a9fd009 after the run |
+| macro clock lead at FF (same plan) | each macro clock pin 50 ps ahead of the mean flop arrival, within 40 ps | 3.9 to 43.5 ps (**missed**); whole run at 00c931e: 17.5 to 69.7 ps | own final check, run on the database of a9fd009 after the run |
 | hold buffers | under 8% of cell area | 6.72% (4.62% on func paths, 2.10% on scan paths) | own final check |
 | static IR drop | at most 3% a rail at 1.25 times the power | peak decode (30.16 mW): VDD 1.69%, VSS 2.02%; shift with random fill (13.08 mW): VDD 0.65%, VSS 0.83% (limit 2.4% at the workload power) | sign-off |
 | M7 reservation | a third of the tracks, no block wire on them | 1,056 of 3,119 tracks (33.9%), no block wire on them | own final check |
@@ -78,10 +92,12 @@ Open at the candidate:
   three rounds of better tests are recorded with each survivor's reason in
   [runs/mutants.rst](runs/mutants.rst). The design and the draw stay as they
   are.
-- the balance of the group clock trees, an own target of the clock-tree
-  plan: the group means at SS are 54.0 ps apart against 40 ps (design
-  review, row 23). Sign-off's slack, clock and port skew checks pass with
-  it.
+- two own targets of the clock-tree plan on the candidate's database: the
+  group means at SS are 54.0 ps apart against 40 ps, and one macro clock
+  pin leads by 3.9 ps against 10 to 90 ps (design review, rows 23 and 24).
+  Sign-off's slack, clock and port skew checks pass with them. The flow on
+  main meets both (whole run at 00c931e) but has not yet passed sign-off
+  (rows 25 and 26).
 
 `make views` writes the hand-off views into
 `build/flow/results/asap7/tornio_pdec/p32/views/`, and `make views-check`
@@ -150,15 +166,28 @@ Open:
 - mutants: 24 of 30 caught against 26 needed, on its row in
   `signoff/pending` (see Release 1.0).
 - the group clock trees' means at SS, 54.0 ps apart against the plan's
-  40 ps. The tree builder put two delay buffers on the `clk` trunk ahead of
-  group 0's mux (about 45 ps at SS), and the default flow has no step that
-  measures the groups against each other after the tree. A step that takes out the
-  buffer ahead of the latest group's mux is in the flow behind
-  `GROUP_BALANCE=1`, off by default; judged only to global route (trial G in
-  [runs/closure_trials.rst](runs/closure_trials.rst): spread 64.3 to 58.9 ps
-  on the placement estimate, setup +0.83 ps), not through a whole run. The
-  own final check fails on it (17 of 18 on the database of a9fd009; design
-  review, row 23).
+  40 ps, and the macro clock lead at FF, 3.9 to 43.5 ps against 50 within
+  40 ps, on the database of a9fd009 (own final check 17 of 19 there; design
+  review, rows 23 and 24). The tree builder put two delay buffers on the
+  `clk` trunk ahead of group 0's mux, and the lead was measured against a
+  stale mean. The flow on main balances the groups and hangs the gates
+  again against a fresh mean (`GROUP_BALANCE=1`, the default; trials G to K
+  in [runs/closure_trials.rst](runs/closure_trials.rst)); in the whole run
+  at 00c931e the means were 27.0 ps apart and the leads 17.5 to 69.7 ps,
+  and the own final check passed 19 of 19.
+- that whole run at 00c931e missed sign-off's setup at SS by 10.5 ps
+  (`dec_ready` to `u_core.u_output.word[4]`, 33 endpoints): its ECO stage
+  read the constraints before the parasitics, timed the port paths against
+  another reference register and put a 35 ps hold buffer on `dec_ready`.
+  The ECO stage now reads them after the parasitics; on that run's routed
+  database it reached +1.26 ps at SS (trial L), which is the flow's and a
+  one-corner timing session's figure, not sign-off's (review row 25).
+- in the same run the shift timing model at SS was 34.3 to 40.8 ps off flat
+  timing on every scan port, against 18 ps; the flat side moved while the
+  written constraints count from the same register as at a9fd009. The cause
+  is not found (review row 26).
+- a whole `make signoff` of the flow on main, with the ECO change, has not
+  been made.
 
 Known weaknesses, not limits of the specification:
 
@@ -169,9 +198,8 @@ Known weaknesses, not limits of the specification:
   specification's bound is on the nominal arrivals; the derated figures are
   recorded for information.
 - Results repeat only at the same thread count (see Building and sign-off).
-- The plan's macro clock lead (each macro clock pin 50 ps ahead of its
-  group's mean at FF, within 40 ps) is not checked on the final database;
-  the clock-tree stage's last estimate was a largest error of 37.1 ps.
+- The ECO change of main left +1.26 ps of setup at SS on the routed
+  database of 00c931e (trial L), thinner than the run of record's 3.5 ps.
 
 ## Repository
 
