@@ -189,7 +189,7 @@ runs/ give the figures before and after.
      - ``flow/eco.tcl`` reads the parasitics, then the constraints, then the parasitics again for the output load. Trial L ran the changed stage on the routed database of 00c931e: 26 cells added against 66, setup +1.26 ps at SS and hold +9.52 ps at FF, equal in fresh sessions of one corner, and that path at +16.43 ps with no hold buffer.
      - trial L (ECO stage only); a whole run with the change has not been made
    * - 26
-     - In the whole run at 00c931e the shift timing model at SS differs from flat timing by 34.3 to 40.8 ps on all 16 scan ports (tolerance 18 ps; 9.1 ps at a9fd009). The flat side moved (``scan_in[7]`` setup slack 1,253.2 ps at a9fd009, 1,309.1 ps here) while the model side moved by 16.8 ps, and the written constraints count from the same register as at a9fd009. The register that the flat session picks for the budgets was not read.
+     - In the whole run at 00c931e the shift timing model at SS differs from flat timing by 34.3 to 40.8 ps on all 16 scan ports (tolerance 18 ps; 9.1 ps at a9fd009). Both sides read the flow's shift constraints, which leave ``scan_en`` free, so the macro clock pins are clocked there and count among the registers that the budgets' reference is picked from. At SS in shift the mean arrival falls between two groups, about 20 ps from the nearest candidates: the views session picked ``u_core.u_pe_array.g_slice[2].a_slice[58]/CLK`` (2,405.0 ps late), the flat session of the read-back ``u_core.u_input_buffer.g_regfile[0].u_regfile.u_regfile/rclk`` (2,364.0 ps late), 41.0 ps apart, which is the difference on every port. The macro clocks moved with the new hanging of their gates (row 24). In sign-off's shift mode ``scan_en`` is held at 1 and the macro clocks are gated off.
      - minor
-     - None yet; open. The func models and the shift model at FF pass.
-     - views read-back, shift SS; whole run at 00c931e
+     - ``flow/stagger.tcl`` writes the flow's shift constraints with the 19 macro clock gates' enables held at 0, ahead of the lines that pick the reference, as ``scan_en`` at 1 holds them in shift. Trial M wrote the shift views of the database of 00c931e again with that file: the read-back then passed 10 of 10, largest differences 11.0 ps at SS and 10.9 ps at FF, and both sides counted from sign-off's register.
+     - views read-back, shift SS and FF; trial M (views only); a whole run with the change has not been made

@@ -388,6 +388,19 @@ reaches the clock tree and routing.
      -
      -
      - `closure_trials.rst`
+   * - trial M (macro clock gates held closed in the flow's shift constraints; views of 00c931e)
+     - views read-back
+     - 32
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `closure_trials.rst`
 
 Figures of the bench come from ``signoff run --only bench``; the latest are in
 the README's table.

@@ -341,3 +341,29 @@ no hold buffer on it. The shift pass changed nothing, as in the run. The
 trial stopped at the ECO stage: fill, the final database, sign-off and the
 views were not run on its output, so its figures are the flow's and the
 one-corner sessions', not sign-off's.
+
+Shift views' reference register (trial M)
+-----------------------------------------
+
+In the whole run at 00c931e the views read-back failed the shift model at
+SS by up to 40.8 ps on every scan port. The flow's shift constraints leave
+``scan_en`` free, so the macro clock gates pass the clock there and the 19
+macro clock pins count among the registers whose mean arrival the port
+budgets count from. At SS in shift the mean falls between two groups: the
+views session took ``u_core.u_pe_array.g_slice[2].a_slice[58]/CLK`` (2405.0
+ps late), as sign-off's shift mode did (its setup report counts the
+``scan_in`` budgets from that pin), and the read-back's flat session took
+``u_core.u_input_buffer.g_regfile[0].u_regfile.u_regfile/rclk`` (2364.0 ps
+late).
+
+``flow/stagger.tcl`` now writes the flow's shift constraints with the 19
+macro clock gates' enables held at 0 ahead of the lines that pick the
+reference, as ``scan_en`` at 1 holds them in shift. ``trial M`` wrote that
+file for the final database of 00c931e by the changed generator's text,
+wrote the shift views at SS and FF again with ``flow/views.tcl`` and ran
+``checks/views.sh`` with ``STEPS=models MODEL_VIEWS="shift_SS shift_FF"``:
+10 of 10 passed. Largest differences, model against flat: shift SS
++11.0 ps (setup at ``scan_in[0]``), shift FF +10.9 ps (setup at
+``scan_in[12]``). The written shift constraints count from the same
+register as before. The flow's own stages that read the file (the stagger,
+the shift hold repair and the ECO stage's shift pass) were not run with it.

@@ -119,10 +119,17 @@ Views
 At shift SS every scan port is off by about the same amount (setup at the
 inputs -34.3 ps, hold +29.8 ps, clock to output +40.8 and -34.2 ps), which
 points at the clock reference that the budgets count from rather than at
-the model's arcs. The written shift constraints at SS count from the same
-register as at a9fd009 (``u_core.u_pe_array.g_slice[2].a_slice[58]``, 2405.0
-ps late and 2261.7 ps early). The register that the flat session picks was
-not read: a session built to print it gave no path from ``scan_in[7]``. The
-cause is not found, and the miss is open.
+the model's arcs. The written shift constraints at SS count from
+``u_core.u_pe_array.g_slice[2].a_slice[58]/CLK`` (2405.0 ps late, 2261.7 ps
+early), as at a9fd009. A session built like the read-back's flat side, on
+this run's views, asked the constraints' helper for its reference after the
+constraints were read and got
+``u_core.u_input_buffer.g_regfile[0].u_regfile.u_regfile/rclk`` (2364.0 ps
+late, 2226.3 ps early), 41.0 ps earlier. The flow's shift constraints leave
+``scan_en`` free, so the macro clock pins count among the registers, and at
+SS the mean arrival falls between two groups, about 20 ps from either pin.
+The flow's shift constraints now hold the macro clock gates closed; the
+shift views of this run's database, written again with them, passed the
+read-back (trial M in ``runs/closure_trials.rst``; design review, row 26).
 
 The layout picture of the run of record was not redrawn from this run.

@@ -18,7 +18,7 @@ run at ca378a1 ([runs/signoff_ca378a1.rst](runs/signoff_ca378a1.rst)) figure
 for figure on a replaced machine. Its verdict is `SIGNOFF OPEN` with 27
 checks passed: only the mutant bar is open (24 of 30 caught, 26 needed), on
 its row in `signoff/pending`. Every timing, electrical, clock, physical and
-power check of sign-off passed, and so did every own check of the run. One
+power check of sign-off passed, and so did every own check of the run. Two
 own targets added after it, the balance of the four group clock trees and
 the macro clock lead, fail on its final database (see Status). The layout
 picture, drawn from the final database of either run, is the same pixel for
@@ -26,15 +26,17 @@ pixel.
 
 The flow on main is not the flow of the run of record. Since a9fd009 it
 balances the group clock trees, hangs the macro clock gates against a fresh
-mean, and its ECO stage reads the constraints after the parasitics. A whole
-run with the first two, at 00c931e
+mean, its ECO stage reads the constraints after the parasitics, and its
+shift constraints hold the macro clock gates closed. A whole run with the
+first two, at 00c931e
 ([runs/signoff_00c931e.rst](runs/signoff_00c931e.rst)), passed every own
 check, the clock-tree targets included, but gave `SIGNOFF FAIL`: setup at SS
 missed by 10.5 ps on a port path that its ECO stage had timed against the
 wrong reference register, and the shift model at SS was 40.8 ps off flat
-timing. The ECO change was judged on that run's routed database only (trial
-L: setup +1.26 ps at SS). `make signoff` at the head of main has not been
-run whole.
+timing (different reference registers for the port budgets). The ECO change
+was judged on that run's routed database only (trial
+L: setup +1.26 ps at SS), and the shift constraints on its views only
+(trial M). `make signoff` at the head of main has not been run whole.
 
 ## Targets and measured figures
 
@@ -183,11 +185,16 @@ Open:
   database it reached +1.26 ps at SS (trial L), which is the flow's and a
   one-corner timing session's figure, not sign-off's (review row 25).
 - in the same run the shift timing model at SS was 34.3 to 40.8 ps off flat
-  timing on every scan port, against 18 ps; the flat side moved while the
-  written constraints count from the same register as at a9fd009. The cause
-  is not found (review row 26).
-- a whole `make signoff` of the flow on main, with the ECO change, has not
-  been made.
+  timing on every scan port, against 18 ps. The views session and the
+  read-back's flat session picked different reference registers for the
+  port budgets, 41.0 ps apart: the flow's shift constraints leave `scan_en`
+  free, so the moved macro clock pins count as registers, and at SS the
+  mean arrival falls between two groups. The flow's shift constraints now
+  hold the macro clock gates closed; with them the shift views of that
+  database passed the read-back (trial M: 11.0 ps at SS, 10.9 at FF), which
+  is a check of the views only (review row 26).
+- a whole `make signoff` of the flow on main, with the ECO and shift
+  constraint changes, has not been made.
 
 Known weaknesses, not limits of the specification:
 
