@@ -221,6 +221,11 @@ failing on a damaged copy of the views.
      - -7.1 ps
      - +7.4 ps
 
+The views described here are those of the run of record at a9fd009. The
+flow has changed since in its clock-tree, ECO and shift-constraint steps,
+and views built from a later commit differ from them; the README's Status
+names what a whole run of that flow has and has not shown.
+
 A positive difference means that the model shows more slack than flat
 timing. A model fails the check when any port differs by more than 18 ps.
 The models' arcs start from an ideal edge at each port, while a driver at

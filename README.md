@@ -259,8 +259,10 @@ database and the four-state simulation). The run of record at a9fd009 took
 2 h 32 min at the default of 12 threads on this 15-core machine (the run at
 ca378a1 took about 3.3 hours on the machine before it). OpenROAD's results repeat
 exactly only at the same thread count, so a run that is compared with the
-run of record keeps the default (`make signoff THREADS=12`). The stages and their
-targets are described in [flow/README.rst](flow/README.rst).
+run of record keeps the default (`make signoff THREADS=12`). Since the flow
+on main has changed after a9fd009 (see Status), `make signoff` at the head
+of main does not rebuild the run of record; checking out a9fd009 does. The
+stages and their targets are described in [flow/README.rst](flow/README.rst).
 
 `make views` writes the hand-off views into
 `build/flow/results/asap7/tornio_pdec/p32/views/` (see Release 1.0 above).
