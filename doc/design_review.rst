@@ -186,8 +186,8 @@ runs/ give the figures before and after.
    * - 25
      - The whole run at 00c931e misses setup at SS by 10.47 ps (func and capture, 33 endpoints), ``dec_ready`` to ``u_core.u_output.word[4]``, through a 35.0 ps hold buffer that the ECO stage put on ``dec_ready``; the ECO stage's last summary read -2.52 ps. The port budgets count from the register whose clock arrival is the mean, which the constraints pick when they are read, and the ECO stage read them before the parasitics, with no wire load.
      - serious
-     - ``flow/eco.tcl`` reads the parasitics, then the constraints, then the parasitics again for the output load. Trial L ran the changed stage on the routed database of 00c931e: 26 cells added against 66, setup +1.26 ps at SS and hold +9.52 ps at FF, equal in fresh sessions of one corner, and that path at +16.43 ps with no hold buffer.
-     - trial L (ECO stage only); a whole run with the change has not been made
+     - ``flow/eco.tcl`` reads the parasitics, then the constraints, then the parasitics again for the output load. Trial L ran the changed stage on the routed database of 00c931e: 26 cells added against 66, setup +1.26 ps at SS and hold +9.52 ps at FF, equal in fresh sessions of one corner, and that path at +16.43 ps with no hold buffer. With fill, the final database and the GDS made from it, sign-off's slack check passed 51 of 51 (setup +1.3 ps at SS).
+     - trial L (ECO stage, then sign-off's slack check only); a whole run with the change has not been made
    * - 26
      - In the whole run at 00c931e the shift timing model at SS differs from flat timing by 34.3 to 40.8 ps on all 16 scan ports (tolerance 18 ps; 9.1 ps at a9fd009). Both sides read the flow's shift constraints, which leave ``scan_en`` free, so the macro clock pins are clocked there and count among the registers that the budgets' reference is picked from. At SS in shift the mean arrival falls between two groups, about 20 ps from the nearest candidates: the views session picked ``u_core.u_pe_array.g_slice[2].a_slice[58]/CLK`` (2,405.0 ps late), the flat session of the read-back ``u_core.u_input_buffer.g_regfile[0].u_regfile.u_regfile/rclk`` (2,364.0 ps late), 41.0 ps apart, which is the difference on every port. The macro clocks moved with the new hanging of their gates (row 24). In sign-off's shift mode ``scan_en`` is held at 1 and the macro clocks are gated off.
      - minor

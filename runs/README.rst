@@ -376,7 +376,7 @@ reaches the clock tree and routing.
      - 7,611.5
      - `signoff_00c931e.rst`
    * - trial L (ECO reads the constraints after the parasitics, from 5_2_route of 00c931e)
-     - ECO stage
+     - ECO stage, then sign-off slack only
      - 32
      - +1.26
      - 0

@@ -337,10 +337,41 @@ repair, and fresh one-corner sessions on its output database and SPEF:
      - see its record
 
 ``dec_ready`` to ``u_core.u_output.word[4]`` has +16.43 ps in trial L, with
-no hold buffer on it. The shift pass changed nothing, as in the run. The
-trial stopped at the ECO stage: fill, the final database, sign-off and the
-views were not run on its output, so its figures are the flow's and the
-one-corner sessions', not sign-off's.
+no hold buffer on it. The shift pass changed nothing, as in the run.
+
+The flow's fill, final and GDS stages then ran on trial L's output in the
+checkout of 00c931e (its own stages' results set aside), and ``signoff run
+signoff/tornio_pdec.toml --only slack`` passed 51 of 51 items:
+
+.. list-table:: Trial L, sign-off slack (ps)
+   :header-rows: 1
+
+   * - mode
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+   * - func, capture
+     - +1.3
+     - +144.5
+     - +197.8
+     - +16.4
+     - +15.2
+     - +9.5
+   * - shift
+     - +189.5
+     - +827.8
+     - +1,157.0
+     - +22.3
+     - +19.9
+     - +11.4
+
+The worst setup path at SS is now ``u_core.u_sequencer.pipe[0][167]`` to
+``u_core.u_pe_array.g_slice[0].result_slice[123]``, a path inside the core.
+The views, power, IR and the own checks were not run on this database, and
+it is not a whole run.
 
 Shift views' reference register (trial M)
 -----------------------------------------
