@@ -370,8 +370,11 @@ signoff/tornio_pdec.toml --only slack`` passed 51 of 51 items:
 
 The worst setup path at SS is now ``u_core.u_sequencer.pipe[0][167]`` to
 ``u_core.u_pe_array.g_slice[0].result_slice[123]``, a path inside the core.
-The views, power, IR and the own checks were not run on this database, and
-it is not a whole run.
+A second ``signoff run ... --only routing,electrical,clocks,drc`` on the same
+database passed all four: 0 router violations, 0 DRC violations (258 rules),
+worst slew 316.5 ps at SS, clock slew 35.2 ps at TT and port skew 27.8 ps at
+SS. The views, power, IR, the gate-level bench and the own checks were not
+run on this database, and it is not a whole run.
 
 Shift views' reference register (trial M)
 -----------------------------------------

@@ -184,7 +184,8 @@ Open:
   The ECO stage now reads them after the parasitics; from that run's routed
   database it reached +1.26 ps at SS (trial L), and sign-off's slack check
   alone, run on the final database made from it, passed 51 of 51 items
-  (setup +1.3 ps at SS, hold +9.5 ps at FF; review row 25).
+  (setup +1.3 ps at SS, hold +9.5 ps at FF), as did its routing, DRC,
+  electrical and clock checks (review row 25).
 - in the same run the shift timing model at SS was 34.3 to 40.8 ps off flat
   timing on every scan port, against 18 ps. The views session and the
   read-back's flat session picked different reference registers for the
