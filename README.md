@@ -34,8 +34,9 @@ check, the clock-tree targets included, but gave `SIGNOFF FAIL`: setup at SS
 missed by 10.5 ps on a port path that its ECO stage had timed against the
 wrong reference register, and the shift model at SS was 40.8 ps off flat
 timing (different reference registers for the port budgets). The ECO change
-was judged on that run's routed database only (trial
-L: setup +1.26 ps at SS), and the shift constraints on its views only
+was judged from that run's routed database only (trial L: sign-off's slack,
+routing, DRC, electrical and clock checks passed on the final database made
+from it, setup +1.3 ps at SS), and the shift constraints on its views only
 (trial M). `make signoff` at the head of main has not been run whole.
 
 ## Targets and measured figures
