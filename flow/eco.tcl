@@ -8,6 +8,13 @@ set project [file dirname [file dirname $script]]
 set func_sdc $project/constraints/tornio_pdec_func.sdc
 set shift_sdc $::env(SHIFT_FLOW_SDC)
 set hold_margin 10
+# Setup is repaired to a margin, since the repair's own estimate can read
+# better than the extraction after it. On the routed database of the run at
+# 00c931e, without a margin (trial L) the repair ended at +1.2 ps and the
+# extracted result read +1.3 ps at SS; with this margin (trial N) it ended at
+# +15.9 ps and read +5.8 ps, on a path whose cells it had not changed. The
+# cause of that gap was not found.
+set setup_margin 10
 set route_retries 2
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
@@ -229,7 +236,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 if {$pass eq "func"} {
   tornio::repair_electrical
-  repair_timing -setup -repair_tns 100 -skip_last_gasp
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
 }
 repair_timing -hold -hold_margin $hold_margin
 

@@ -401,3 +401,52 @@ wrote the shift views at SS and FF again with ``flow/views.tcl`` and ran
 ``scan_in[12]``). The written shift constraints count from the same
 register as before. The flow's own stages that read the file (the stagger,
 the shift hold repair and the ECO stage's shift pass) were not run with it.
+
+ECO setup margin (trial N)
+--------------------------
+
+Trial L left +1.26 ps of setup at SS after the ECO. Its worst paths all run
+from ``u_core.u_sequencer.pipe[0][167]`` to ``result_slice`` registers of
+``u_core.u_pe_array.g_slice[0]``: the control bit fans out through three
+placement buffers to about 130 loads, and the wire of the last one
+(``place15463``, BUFx5, 66 loads, 52.7 fF) takes up to about 100 ps at SS
+to its farthest load. The ECO's setup repair stops at 0 ps, so whatever
+the hold repair and the reroute take after it comes off the sign-off
+margin.
+
+``trial N`` ran the ECO stage of main with ``repair_timing -setup
+-setup_margin 10`` from the same input as trial L (``5_2_route.odb`` and the
+input SPEF of the run at 00c931e, shift constraints of that run, 4 threads).
+The repair found 15 endpoints under the margin, swapped 3 cells to SLVT
+(``place15463`` among them) and ended at +15.93 ps by its own estimate; the
+hold repair then added 24 buffers, as in trial L. Detailed route: 2,371 s,
+0 violations. The ECO's summary after the reroute, which a one-corner
+session (SS) on its output database and SPEF repeated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reading
+     - func setup SS
+     - func hold SS
+     - func setup FF
+     - func hold FF
+   * - ECO summary, trial L (no margin)
+     - +1.26 ps
+     - +16.36 ps
+     - +198.02 ps
+     - +9.52 ps
+   * - ECO summary, trial N (margin 10 ps)
+     - +5.81 ps
+     - +16.43 ps
+     - +198.03 ps
+     - +9.54 ps
+
+The worst path in trial N runs to ``result_slice[64]`` through
+``place15452`` (BUFx10, 68 loads), whose cells the repair did not change; it
+read +5.88 ps in trial L. Why the repair's estimate put that path above
++15.9 ps was not found. The shift pass changed nothing in either trial. The
+flow's ECO stage now repairs setup to a 10 ps margin. The cause of the thin
+margin, a control net of about 130 loads spread over a slice of the PE
+array, is untouched: a wire-length limit for the placement stage's
+electrical repair, or a copy of the register per slice, was not tried.
