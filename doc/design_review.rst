@@ -176,20 +176,25 @@ runs/ give the figures before and after.
    * - 23
      - The own final check, given the targets of the clock-tree plan after the whole run at a9fd009, fails one of them on that run's final database: the mean func arrivals of groups 0 to 3 at SS are 344.8, 329.1, 290.8 and 300.1 ps, 54.0 ps apart, where the plan asks for 40 ps. Insertion (at most 376.9 ps) and skew within a group (at most 95.5 ps) meet theirs. Read on that database at SS without derates: the tree builder put two BUFx12 delay buffers (``delaybuf_46_clk``, ``delaybuf_47_clk``) on the ``clk`` trunk ahead of group 0's mux, whose clock input then arrives at 185.0 ps against 140.1 to 140.6 ps at the muxes of groups 1 to 3; below the muxes, group 1's tree is the deepest (12 buffers to its ungated flops, against 9 to 10 in the others). The flow has no step that measures the groups against each other after the tree. Sign-off's slack, clock and port skew checks pass with the spread as built.
      - minor
-     - ``flow/cts_repair.tcl`` (``GROUP_BALANCE=1``, the default since 00c931e) measures the group means once the macro clock gates are hung, takes out the delay buffer that only the latest group's mux input sees, and puts BUFx12 delay buffers ahead of the earliest groups' muxes while a group is more than one and a half buffer delays early; the gates are then hung again (row 24). Trials G, H and K in the closure trials judged it at global route (spread 64.3 ps at a9fd009, 16.4 to 25.0 ps with the step, on the placement estimate). In the whole run at 00c931e the routed means were 323.0, 328.7, 314.4 and 301.6 ps, 27.0 ps apart, and the check passed; that run missed sign-off's setup at SS (row 25), so the run of record is still a9fd009, where this check fails.
-     - own final check, func group means at SS; whole run at 00c931e
+     - ``flow/cts_repair.tcl`` (``GROUP_BALANCE=1``, the default since 00c931e) measures the group means once the macro clock gates are hung, takes out the delay buffer that only the latest group's mux input sees, and puts BUFx12 delay buffers ahead of the earliest groups' muxes while a group is more than one and a half buffer delays early; the gates are then hung again (row 24). Trials G, H and K in the closure trials judged it at global route (spread 64.3 ps at a9fd009, 16.4 to 25.0 ps with the step, on the placement estimate). In the whole run at 00c931e the routed means were 323.0, 328.7, 314.4 and 301.6 ps, 27.0 ps apart, and the check passed; that run missed sign-off's setup at SS (row 25). The whole runs at 2737213 and d91177d (run of record) built the same trees: 27.0 ps apart, passed.
+     - own final check, func group means at SS; whole runs at 00c931e, 2737213 and d91177d (run of record)
    * - 24
      - The own final check, given the plan's macro clock lead (each of the 19 macro clock pins 50 ps ahead of the mean flop arrival of ``clk`` at FF, within 40 ps), fails on the final database of a9fd009: leads 3.9 to 43.5 ps, where the clock-tree stage had reported 31.2 to 87.1 ps. The stage read the mean flop arrival once, while the gates still hung on the group roots, whose load made that mean 27 ps later than with the gates hung; it also counted the ring node's flops and the derates.
      - minor
      - The stage reads the mean of the ``clk`` flops again after every move of the gates, at nominal delays, and hangs the gates again after the group balance (row 23). Trial K: leads 41.2 to 75.9 ps at global route (5.8 to 64.6 at a9fd009). A lead aimed 30 ps higher (trial J) overshot to 112.1 ps, since the 30 ps had been the stale mean, not routing.
-     - own final check, macro clock lead at FF (with a damaged-database case); whole run at 00c931e: 17.5 to 69.7 ps, passed
+     - own final check, macro clock lead at FF (with a damaged-database case); whole runs at 00c931e, 2737213 and d91177d (run of record): 17.5 to 69.7 ps, passed
    * - 25
      - The whole run at 00c931e misses setup at SS by 10.47 ps (func and capture, 33 endpoints), ``dec_ready`` to ``u_core.u_output.word[4]``, through a 35.0 ps hold buffer that the ECO stage put on ``dec_ready``; the ECO stage's last summary read -2.52 ps. The port budgets count from the register whose clock arrival is the mean, which the constraints pick when they are read, and the ECO stage read them before the parasitics, with no wire load.
      - serious
      - ``flow/eco.tcl`` reads the parasitics, then the constraints, then the parasitics again for the output load. Trial L ran the changed stage on the routed database of 00c931e: 26 cells added against 66, setup +1.26 ps at SS and hold +9.52 ps at FF, equal in fresh sessions of one corner, and that path at +16.43 ps with no hold buffer. With fill, the final database and the GDS made from it, sign-off's slack check passed 51 of 51 (setup +1.3 ps at SS).
-     - trial L (ECO stage, then sign-off's slack check only); a whole run with the change has not been made
+     - trial L (ECO stage, then sign-off's slack check only); whole run at 2737213: sign-off passed every check but the mutants, setup +1.3 ps at SS, that path +16.4 ps; run of record at d91177d (with row 27): +5.8 ps
    * - 26
      - In the whole run at 00c931e the shift timing model at SS differs from flat timing by 34.3 to 40.8 ps on all 16 scan ports (tolerance 18 ps; 9.1 ps at a9fd009). Both sides read the flow's shift constraints, which leave ``scan_en`` free, so the macro clock pins are clocked there and count among the registers that the budgets' reference is picked from. At SS in shift the mean arrival falls between two groups, about 20 ps from the nearest candidates: the views session picked ``u_core.u_pe_array.g_slice[2].a_slice[58]/CLK`` (2,405.0 ps late), the flat session of the read-back ``u_core.u_input_buffer.g_regfile[0].u_regfile.u_regfile/rclk`` (2,364.0 ps late), 41.0 ps apart, which is the difference on every port. The macro clocks moved with the new hanging of their gates (row 24). In sign-off's shift mode ``scan_en`` is held at 1 and the macro clocks are gated off.
      - minor
      - ``flow/stagger.tcl`` writes the flow's shift constraints with the 19 macro clock gates' enables held at 0, ahead of the lines that pick the reference, as ``scan_en`` at 1 holds them in shift. Trial M wrote the shift views of the database of 00c931e again with that file: the read-back then passed 10 of 10, largest differences 11.0 ps at SS and 10.9 ps at FF, and both sides counted from sign-off's register.
-     - views read-back, shift SS and FF; trial M (views only); a whole run with the change has not been made
+     - views read-back, shift SS and FF; trial M (views only); whole runs at 2737213 and d91177d (run of record): 77 of 77, shift SS 11.0 ps, shift FF 10.9 ps
+   * - 27
+     - The whole run at 2737213 passes sign-off's slack check with +1.3 ps of setup at SS. Its worst paths run from ``u_core.u_sequencer.pipe[0][167]`` to ``result_slice`` registers of ``u_core.u_pe_array.g_slice[0]``: the control bit fans out through three placement buffers to about 130 loads, and the last net's wire takes up to about 100 ps at SS to its farthest load. The ECO stage's setup repair stopped at 0 ps by its own estimate.
+     - minor
+     - ``flow/eco.tcl`` repairs setup to a 10 ps margin. Trial N from the routed database of 00c931e: +5.81 ps at SS after the ECO, against +1.26 ps without the margin, hold and shift unchanged, 0 router violations. The repair's estimate read +15.9 ps where the extraction read +5.8 ps, on a path it had not changed; that gap is not explained. The fanout net itself is unchanged: a wire-length limit in the placement stage's repair, or a copy of the register per slice, was not tried.
+     - trial N; run of record at d91177d: setup +5.8 ps at SS, passed

@@ -26,6 +26,44 @@ bump's feed point on the M9 strap of its net nearest the bump
 (``signoff/tornio_pdec.bumps.toml``), so those points lie a few um from the
 bump centres.
 
+Supply and IR drop
+------------------
+
+The specification allows a static drop of 3% a rail at 1.25 times the power
+of two workloads, and in a hierarchy the levels share it, since their drops
+add. Sign-off takes ideal supplies at the block's 12 bump feed points, so the
+figures below are the block's own share; the chip's grid, bumps and package
+above those points must stay within the rest. Static drop scales with the
+current, so the block's share at 1.25 times the power is 1.25 times the
+figure at the workload power. Run of record at d91177d:
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload
+     - power
+     - VDD drop
+     - VSS drop
+     - at 1.25 times the power
+   * - peak decode, every codeword spending its flip budget
+     - 30.12 mW
+     - 1.83%
+     - 2.00%
+     - 2.29% / 2.50%
+   * - shift with random fill
+     - 12.93 mW
+     - 0.67%
+     - 0.82%
+     - 0.84% / 1.03%
+
+The block therefore takes 2.5% of the 3% on VSS and 2.3% on VDD in peak
+decode, and leaves the chip 0.5% and 0.7% of the rail at 1.25 times the
+block's power. The worst instances sit by the clock buffers near (121.5,
+81.3) um on VDD and near (138, 33.5) um on VSS. The SRAMs' power is the
+specification's estimate, since their views carry none, so these figures
+are estimates too. The reports are under ``build/signoff-runs/func/ir`` and
+``build/signoff-runs/shift/ir`` after ``make signoff``.
+
 Clocks and resets
 -----------------
 
@@ -81,7 +119,9 @@ flops, because ``scan_en`` selects the scan path on every one of them. Its
 views are written from the flow's own shift constraints (``shift_flow.sdc``),
 which leave ``scan_en`` free: OpenSTA passes no clock through a clock gate
 whose SE is held at 1, so with ``scan_en`` held high the flops behind a gate
-would have no arcs in the model. The tester still holds ``scan_en`` high
+would have no arcs in the model. They hold the 19 macro clock gates' enables
+at 0, as ``scan_en`` at 1 does, so that the macro clock pins do not count
+among the registers that the port budgets' reference is picked from. The tester still holds ``scan_en`` high
 while it shifts.
 
 Scan
@@ -90,11 +130,10 @@ Scan
 The block has sixteen scan chains, ``scan_in[c]`` to ``scan_out[c]``, four in
 each of the four shift-clock groups. The block's own delay line, 17 SLVT
 HB4xp67 cells a step, and a few delay cells at each group mux's test input
-stagger the groups. In the run of record at commit a9fd009 (the same figures
-as at ca378a1) the latest flop
-of one group and the earliest of the next were 695.5 to 730.6 ps apart at
-the slow corner and 428.9 to 452.3 ps apart at the fast one (own final
-check). With the derates applied the smallest is 305.3 ps, groups 2 to 3
+stagger the groups. In the run of record at commit d91177d the latest flop
+of one group and the earliest of the next were 696.7 to 732.9 ps apart at
+the slow corner and 429.6 to 452.0 ps apart at the fast one (own final
+check). With the derates applied the smallest is 304.9 ps, groups 2 to 3
 at the fast corner, recorded for information: the specification's bound is
 on the nominal arrivals. The tester applies
 ``scan_in`` and strobes ``scan_out`` 2.5 ns after the shift-clock edge at the
@@ -192,7 +231,7 @@ the worst slack of every port. The whole check takes about 10 minutes, most
 of it in flat timing, and ``checks/views_selftest.sh`` shows each read-back
 failing on a damaged copy of the views.
 
-.. list-table:: Largest difference, model against flat timing, in the run of record at a9fd009
+.. list-table:: Largest difference, model against flat timing, in the run of record at d91177d
    :header-rows: 1
 
    * - view
@@ -201,30 +240,28 @@ failing on a damaged copy of the views.
      - clock to output, latest
      - clock to output, earliest
    * - func SS
-     - +8.2 ps
-     - -5.9 ps
-     - +9.3 ps
-     - -9.2 ps
+     - +15.2 ps
+     - -15.6 ps
+     - +8.9 ps
+     - -9.4 ps
    * - func FF
-     - +7.7 ps
-     - -7.3 ps
-     - +6.4 ps
-     - -6.7 ps
-   * - shift SS
-     - +9.1 ps
-     - -7.6 ps
-     - -2.2 ps
-     - +3.6 ps
-   * - shift FF
-     - +10.0 ps
+     - +9.8 ps
      - -9.6 ps
-     - -7.1 ps
-     - +7.4 ps
+     - +6.3 ps
+     - -6.8 ps
+   * - shift SS
+     - +11.0 ps
+     - -9.6 ps
+     - -4.2 ps
+     - +5.6 ps
+   * - shift FF
+     - +10.9 ps
+     - -10.6 ps
+     - -8.0 ps
+     - +8.3 ps
 
-The views described here are those of the run of record at a9fd009. The
-flow has changed since in its clock-tree, ECO and shift-constraint steps,
-and views built from a later commit differ from them; the README's Status
-names what a whole run of that flow has and has not shown.
+The views described here are those of the run of record at d91177d, whose
+flow is the flow on main.
 
 A positive difference means that the model shows more slack than flat
 timing. A model fails the check when any port differs by more than 18 ps.
@@ -242,3 +279,18 @@ once at 6179d10, shows what the models leave out: at SS in func, flat
 timing had 11 to 46 ps less
 slack than the model at every port. Keep at least that margin at the top
 level, or derate the model's instance there.
+
+Known limits
+------------
+
+- The block is not signed off: sign-off's mutant bar is open (24 of 30
+  mutants caught, 26 needed), and release 1.0 is not cut (README).
+- Setup at SS has 5.8 ps of margin inside the block and hold at FF 9.5 ps;
+  the models carry no derates (see above). Time hold inside the block again
+  when the top is timed flat.
+- The SRAM views are typical only, and sign-off derates them by 10%; paths
+  through them are estimates, and so is the SRAMs' share of power and IR.
+- Sign-off's DRC deck ran on a drawn sample of the die's windows (72 of
+  357) and leaves out the rule classes that stock blocks break too.
+- ``rst_n`` in func and capture and ``scan_in`` in func are bounds without
+  clock latency, met inside the block and not checkable through a model.

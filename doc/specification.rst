@@ -602,31 +602,24 @@ separates the earliest and the latest arrival by about 5% of the line's
 delay (31, 60 and 87 ps at the group 1 to 3 taps at FF), so the spread of
 a group grows with its index.
 
-As built in the run of record at commit a9fd009 (the same figures as at
-ca378a1): the 51 cells of the line, three delay cells ahead of the ring
-mux, and none, two and five ahead of the test inputs of groups 1, 2 and 3,
-so the shift path runs through 17, 36 and 56 cells to the group 1 to 3
-muxes. The spacing from the
-latest flop of one group to the earliest of the next came out at 730.6,
-695.5 and 718.7 ps at SS, 543.2, 521.6 and 546.2 ps at TT and 444.1, 428.9
-and 452.3 ps at FF. In func at SS the groups' insertion (latest arrival) is
-376.9, 376.7, 326.4 and 330.7 ps and the ring's 93.6 ps, within their
-targets, and the skew within a group at most 95.5 ps (ring 4.2 ps). The
-group means, 344.8, 329.1, 290.8 and 300.1 ps, are 54.0 ps apart, which
-misses the 40 ps of the plan: the tree builder put two delay buffers on
-the ``clk`` trunk ahead of group 0's mux (about 45 ps), and that flow did
-not measure the groups against each other after the tree (design review,
-row 23). Its macro clock pins lead the mean flop arrival at FF by 3.9 to
-43.5 ps, one pin short of the plan's 10 ps (row 24). Sign-off measured a
-clock slew of 34.0 ps at TT and a port skew of 37.2 ps at SS.
+As built in the run of record at commit d91177d: the 51 cells of the line,
+three delay cells ahead of the ring mux, and none, two and five ahead of
+the test inputs of groups 1, 2 and 3, so the shift path runs through 17, 36
+and 56 cells to the group 1 to 3 muxes. The spacing from the latest flop of
+one group to the earliest of the next came out at 732.9, 696.7 and 718.1 ps
+at SS, 544.8, 522.4 and 545.9 ps at TT and 445.3, 429.6 and 452.0 ps at FF.
+In func at SS the groups' insertion (latest arrival) is 353.2, 376.7, 350.3
+and 328.9 ps and the ring's 93.6 ps, within their targets, and the skew
+within a group at most 95.5 ps (ring 4.2 ps). The group means, 323.0,
+328.7, 314.4 and 301.6 ps, are 27.0 ps apart, within the plan's 40 ps, and
+the 19 macro clock pins lead the mean flop arrival at FF by 17.5 to
+69.7 ps, within 50 ps plus or minus 40. Sign-off measured a clock slew of
+35.2 ps at TT and a port skew of 27.8 ps at SS.
 
-The balance and the second hanging of the macro clock gates described
-above came after that run. In the whole run at 00c931e, which had them, the
-group means at SS were 323.0, 328.7, 314.4 and 301.6 ps (27.0 ps apart),
-the insertion at most 376.7 ps, the skew within a group at most 95.5 ps,
-the macro clock leads 17.5 to 69.7 ps, the clock slew 35.2 ps at TT and the
-port skew 27.7 ps at SS; that run did not pass sign-off (design review,
-rows 25 and 26).
+The former run of record at a9fd009, whose flow had neither the group balance nor
+the second hanging of the macro clock gates, missed two of these targets:
+group means 54.0 ps apart and macro clock leads of 3.9 to 43.5 ps (design
+review, rows 23 and 24).
 
 There are no asynchronous resets, because no scan flop of the kit has one.
 ``rst_n`` and ``ring_rst_n`` are active low and pass two synchronizing flops

@@ -401,6 +401,45 @@ reaches the clock tree and routing.
      -
      -
      - `closure_trials.rst`
+   * - whole run (2737213)
+     - sign-off
+     - 32
+     - +1.3
+     - 0
+     - +1.3
+     - +189.5
+     - +9.5 FF (func)
+     - 0
+     - 0
+     - 57,329 (standard)
+     - 7,608.6
+     - `signoff_2737213.rst`
+   * - trial N (ECO setup margin 10 ps, from 5_2_route of 00c931e)
+     - ECO stage
+     - 32
+     - +5.81
+     - 0
+     -
+     - +188.42 (ECO shift pass)
+     - +9.54 FF (func)
+     -
+     - 0 (router)
+     -
+     -
+     - `closure_trials.rst`
+   * - run of record (d91177d)
+     - sign-off
+     - 32
+     - +5.8
+     - 0
+     - +5.8
+     - +188.4
+     - +9.5 FF (func)
+     - 0
+     - 0
+     - 57,329 (standard)
+     - 7,608.6
+     - `signoff_d91177d.rst`
 
 Figures of the bench come from ``signoff run --only bench``; the latest are in
 the README's table.

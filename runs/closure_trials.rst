@@ -420,8 +420,8 @@ input SPEF of the run at 00c931e, shift constraints of that run, 4 threads).
 The repair found 15 endpoints under the margin, swapped 3 cells to SLVT
 (``place15463`` among them) and ended at +15.93 ps by its own estimate; the
 hold repair then added 24 buffers, as in trial L. Detailed route: 2,371 s,
-0 violations. The ECO's summary after the reroute, which a one-corner
-session (SS) on its output database and SPEF repeated:
+0 violations. The ECO's summary after the reroute (a one-corner session on
+its output database and SPEF read the same +5.81 ps of setup at SS):
 
 .. list-table::
    :header-rows: 1
