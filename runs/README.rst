@@ -297,7 +297,7 @@ reaches the clock tree and routing.
      - 59,082
      - 7,736.8
      - `signoff_ca378a1.rst`
-   * - run of record (a9fd009, replaced machine)
+   * - former run of record (a9fd009, replaced machine)
      - sign-off
      - 32
      - +3.5

@@ -43,6 +43,14 @@ commit named.
        on its own (``-j 3``), with the same draw and verdicts
      - 24 of 30
      - 17 of 20
+   * - 2737213
+     - none (flow only); same draw, same survivors (1, 3, 12, 22, 24, 27)
+     - 24 of 30
+     - 17 of 20
+   * - d91177d
+     - none (flow only); run of record, same draw and survivors
+     - 24 of 30
+     - 17 of 20
 
 The cycle-exact check was the third attempt. It was aimed at the survivors
 that could at worst stall the decoder for a cycle, since a stall moves the

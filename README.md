@@ -167,7 +167,10 @@ Known weaknesses, not limits of the specification:
   the cause of that gap was not found.
 - Sign-off's DRC deck ran on 72 of the die's 357 windows, drawn by its
   default seed, and does not judge 44,134 markers in 17 rules that stock
-  blocks break too.
+  blocks break too. Eight more draws on the run of record's database
+  (seeds 1 to 8) judged 209 distinct windows in all, with 0 violations;
+  148 windows were not judged
+  ([runs/drc_seeds.rst](runs/drc_seeds.rst)).
 - With the derates applied, the shift spacing at TT and FF falls below
   400 ps (TT 496.8 / 408.9 / 364.3 ps, FF 406.7 / 337.8 / 304.9 ps). The
   specification's bound is on the nominal arrivals; the derated figures are
