@@ -291,7 +291,7 @@ Known limits
 - The SRAM views are typical only, and sign-off derates them by 10%; paths
   through them are estimates, and so is the SRAMs' share of power and IR.
 - Sign-off's DRC deck ran on a drawn sample of the die's windows (72 of
-  357; 209 with eight more draws, all clean) and leaves out the rule
+  357; 225 with twelve more draws, all clean) and leaves out the rule
   classes that stock blocks break too.
 - ``rst_n`` in func and capture and ``scan_in`` in func are bounds without
   clock latency, met inside the block and not checkable through a model.

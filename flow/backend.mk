@@ -150,3 +150,13 @@ views-check: views checks/views.sh checks/views.py
 .PHONY: check-chains
 check-chains: $(BACKEND_OUT)/6_final.odb flow/check_chains.tcl
 	STAGE_DB=$< CHAIN_FILE=$(CHAIN_FILE) $(OPENROAD) flow/check_chains.tcl
+
+# Repeat the ECO's setup repair on the routed database and report one
+# path in the repair's view against the extraction (runs/eco_gap.rst). It
+# reads the ECO stage's input SPEF, so it follows that stage, but an ECO
+# output older than its scripts is not built again for it.
+ECO_GAP_ENDPOINT ?= u_core.u_pe_array.g_slice\[0\].result_slice\[64\]$$_DFF_P_/D
+.PHONY: eco-gap
+eco-gap: runs/eco_gap.tcl | $(BACKEND_OUT)/5_3_fillcell.odb
+	STAGE_DB=$(BACKEND_OUT)/5_2_route.odb SPEF=$(BACKEND_OUT)/eco_input.spef DONT_USE_CELLS="$(PNR_DONT_USE)" \
+	  ENDPOINT='$(ECO_GAP_ENDPOINT)' $(OPENROAD) runs/eco_gap.tcl

@@ -13,7 +13,10 @@ set hold_margin 10
 # 00c931e, without a margin (trial L) the repair ended at +1.2 ps and the
 # extracted result read +1.3 ps at SS; with this margin (trial N) it ended at
 # +15.9 ps and read +5.8 ps, on a path whose cells it had not changed. The
-# cause of that gap was not found.
+# cause (runs/eco_gap.rst): a cell that the repair swapped is a load of that
+# path's 68-load net, and the resizer then estimates the net again from
+# placement, with 23 ps less wire delay than extracted, so the path, under
+# the margin from the start, looked 33 ps better and was not repaired.
 set setup_margin 10
 set route_retries 2
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]

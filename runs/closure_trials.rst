@@ -445,7 +445,10 @@ its output database and SPEF read the same +5.81 ps of setup at SS):
 The worst path in trial N runs to ``result_slice[64]`` through
 ``place15452`` (BUFx10, 68 loads), whose cells the repair did not change; it
 read +5.88 ps in trial L. Why the repair's estimate put that path above
-+15.9 ps was not found. The shift pass changed nothing in either trial. The
++15.9 ps was found later, on the run of record's databases
+(``runs/eco_gap.rst``): a swapped cell loads the path's net, and the
+resizer then estimates that net from placement, 23 ps short of the
+extracted wire delay. The shift pass changed nothing in either trial. The
 flow's ECO stage now repairs setup to a 10 ps margin. The cause of the thin
 margin, a control net of about 130 loads spread over a slice of the PE
 array, is untouched: a wire-length limit for the placement stage's

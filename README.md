@@ -19,7 +19,8 @@ caught, 26 needed), on its row in `signoff/pending`. Every timing,
 electrical, clock, physical and power check of sign-off passed, the views
 read-back passed 77 of 77, and every own check of the run passed, the
 targets of the clock-tree plan among them. The flow on main is the flow of
-that run; the commits after it change documents and records only. A whole
+that run; the commits after it change documents and records, a comment in
+`flow/eco.tcl`, and add the analysis target `make eco-gap`. A whole
 run at 2737213, one commit earlier and without the ECO stage's setup margin
 ([runs/signoff_2737213.rst](runs/signoff_2737213.rst)), gave the same verdict
 with +1.3 ps of setup at SS.
@@ -163,13 +164,17 @@ Known weaknesses, not limits of the specification:
   not tried. A top level that times the block flat should check hold inside
   it again.
 - The ECO stage's setup repair ended at +15.9 ps by its own estimate and
-  read +5.8 ps once extracted, on a path whose cells it had not changed;
-  the cause of that gap was not found.
+  read +5.8 ps once extracted, on a path whose cells it had not changed.
+  The cause ([runs/eco_gap.rst](runs/eco_gap.rst)): a cell that it swapped
+  loads that path's 68-load net, and the resizer then estimates the net
+  from placement (32.3 ps of wire delay against 55.3 ps extracted), so the
+  path, at +7.59 ps before the repair, read +40.6 ps in its view and was
+  not repaired. A fix in the ECO stage was not tried.
 - Sign-off's DRC deck ran on 72 of the die's 357 windows, drawn by its
   default seed, and does not judge 44,134 markers in 17 rules that stock
   blocks break too. Eight more draws on the run of record's database
-  (seeds 1 to 8) judged 209 distinct windows in all, with 0 violations;
-  148 windows were not judged
+  (seeds 1 to 8) and four in a later session (seeds 9 to 12) judged 225
+  distinct windows in all, with 0 violations; 132 windows were not judged
   ([runs/drc_seeds.rst](runs/drc_seeds.rst)).
 - With the derates applied, the shift spacing at TT and FF falls below
   400 ps (TT 496.8 / 408.9 / 364.3 ps, FF 406.7 / 337.8 / 304.9 ps). The
