@@ -11,8 +11,11 @@ OFFSETS_FILE ?= $(BACKEND_OUT)/tornio_pdec.offsets.toml
 # group's mux and puts delay buffers ahead of the earliest groups' muxes
 # (flow/cts_repair.tcl), then hangs the macro clock gates again.
 GROUP_BALANCE ?= 1
+# ECO_SETUP_ROUNDS above 1 repeats the ECO's setup repair on the extracted
+# wires (flow/eco.tcl); make does not rebuild the ECO stage when it changes
+ECO_SETUP_ROUNDS ?= 1
 BACKEND_ENV   = DONT_USE_CELLS="$(PNR_DONT_USE)" SCRATCH=$(BACKEND_OUT) THREADS=$(THREADS) \
-                GROUP_BALANCE=$(GROUP_BALANCE)
+                GROUP_BALANCE=$(GROUP_BALANCE) ECO_SETUP_ROUNDS=$(ECO_SETUP_ROUNDS)
 
 # The flow's own stages after detailed routing. Its final report skips the
 # IR analysis, which sign-off runs from the bumps, and the fakeregfiles

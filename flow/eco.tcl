@@ -18,6 +18,11 @@ set hold_margin 10
 # placement, with 23 ps less wire delay than extracted, so the path, under
 # the margin from the start, looked 33 ps better and was not repaired.
 set setup_margin 10
+# ECO_SETUP_ROUNDS above 1 (trial O, runs/closure_trials.rst) puts the
+# extracted wires back on every net that kept its name after each setup
+# repair, and repairs again while setup at SS reads under the margin, for at
+# most that many rounds. The default, 1, is the flow of the run of record.
+set setup_rounds [expr {[info exists ::env(ECO_SETUP_ROUNDS)] ? $::env(ECO_SETUP_ROUNDS) : 1}]
 set route_retries 2
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
@@ -239,7 +244,18 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 if {$pass eq "func"} {
   tornio::repair_electrical
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
+  for {set round 1} {$round <= $setup_rounds} {incr round} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
+    if {$setup_rounds == 1} {
+      break
+    }
+    read_parasitics $spef
+    set wns [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
+    puts [format "ECO setup round %d: setup at SS on the extracted wires %.2f ps" $round $wns]
+    if {$wns >= $setup_margin} {
+      break
+    }
+  }
 }
 repair_timing -hold -hold_margin $hold_margin
 

@@ -440,6 +440,32 @@ reaches the clock tree and routing.
      - 57,329 (standard)
      - 7,608.6
      - `signoff_d91177d.rst`
+   * - whole run at eafa59c (documents only after d91177d)
+     - sign-off
+     - 32
+     - +5.8
+     - 0
+     - +5.8
+     - +188.4
+     - +9.5 FF (func)
+     - 0
+     - 0
+     - 57,329 (standard)
+     - 7,608.6
+     - `signoff_eafa59c.rst`
+   * - trial O (ECO setup in three rounds on the extraction, from 5_2_route of d91177d, 4 threads)
+     - ECO stage
+     - 32
+     - +15.24
+     - 0
+     -
+     - +189.31 (ECO shift pass)
+     - +9.50 FF (func)
+     -
+     - 0 (router)
+     -
+     -
+     - `closure_trials.rst`
 
 Figures of the bench come from ``signoff run --only bench``; the latest are in
 the README's table.

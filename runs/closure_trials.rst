@@ -453,3 +453,79 @@ flow's ECO stage now repairs setup to a 10 ps margin. The cause of the thin
 margin, a control net of about 130 loads spread over a slice of the PE
 array, is untouched: a wire-length limit for the placement stage's
 electrical repair, or a copy of the register per slice, was not tried.
+
+ECO setup in rounds on the extraction (trial O)
+-----------------------------------------------
+
+``runs/eco_gap.rst`` shows why the ECO's setup repair stops short: a cell
+that it edits makes the resizer estimate the edited net from placement, and
+on the long control net the estimate is 23 ps short of the extracted wire
+delay. ``trial O`` ran the ECO stage with the setup repair in rounds: after
+each round the input SPEF is read again, which puts the extracted wires back
+on every net that kept its name, and another round runs while setup at SS
+reads under the 10 ps margin, for at most three rounds. It ran from the run
+of record's routed database and input SPEF (``5_2_route.odb`` and
+``eco_input.spef`` of d91177d), from a scratch copy of the ECO stage with
+that loop, with 4 threads, in a later session. ``ECO_SETUP_ROUNDS=3`` now
+selects the same loop in ``flow/eco.tcl``; the default, 1, keeps the flow
+of the run of record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - repair's own end figure
+     - setup at SS on the extracted wires after it
+     - cells changed
+   * - round 1
+     - +15.93 ps
+     - +7.51 ps
+     - 3 to SLVT, as in the run of record
+   * - round 2
+     - +15.93 ps
+     - +9.42 ps
+     - 1 to SLVT
+   * - round 3
+     - +15.01 ps
+     - +15.00 ps
+     - 3 to SLVT
+
+The slew repair (2 buffers) and the hold repair (24 buffers) came out as in
+the run of record. 1,364 nets were routed again (1,186 in the run of
+record); detailed route 2,996 s, 0 violations. The ECO's summary after the
+reroute, on its own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reading
+     - func setup SS
+     - func hold SS
+     - func setup FF
+     - func hold FF
+     - shift setup SS
+     - shift hold FF
+   * - ECO summary, run of record (one round)
+     - +5.81 ps
+     - +16.43 ps
+     - +198.03 ps
+     - +9.54 ps
+     - +188.42 ps
+     - +10.72 ps
+   * - ECO summary, trial O (three rounds)
+     - +15.24 ps
+     - +16.98 ps
+     - +197.82 ps
+     - +9.50 ps
+     - +189.31 ps
+     - +10.69 ps
+
+In the run of record the ECO's summary was within 0.2 ps of sign-off's
+slack check in each of these columns, but trial O's database was not taken
+through the finish, the GDS or sign-off, so its figures are the ECO's own.
+A reread SPEF puts a split net's whole old wiring on the part that kept its
+name: in trial O one net that the slew repair split (``net15448``) drew
+1,001 warnings that its former loads are no longer on it, and it read
+pessimistic until the final extraction. Trial O is not the flow of main: a
+whole run with it, at 12 threads, was not made in this session, and it is
+the next candidate for the run of record.

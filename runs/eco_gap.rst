@@ -60,7 +60,10 @@ better than extracted. The path was under the 10 ps margin from the start
 further 1.8 ps. The same holds for any long net with an edited pin, so a
 setup margin alone does not make the repair's end figure a bound.
 
-Not tried: estimating edited nets from the global routes instead of from
-placement, a second setup pass on the extraction after the reroute, or
-keeping the repair off loads of long nets. Each changes the ECO stage and
-would need a whole run of its own; the flow of the run of record is kept.
+Tried since, as trial O (``runs/closure_trials.rst``): the setup repair in
+up to three rounds, with the input SPEF read again after each, read +15.24
+ps at SS by the ECO's own extraction, from the same routed database. Not
+tried: estimating edited nets from the global routes instead of from
+placement, or keeping the repair off loads of long nets. A change of the
+ECO stage needs a whole run of its own; main keeps the flow of the run of
+record.

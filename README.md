@@ -19,11 +19,16 @@ caught, 26 needed), on its row in `signoff/pending`. Every timing,
 electrical, clock, physical and power check of sign-off passed, the views
 read-back passed 77 of 77, and every own check of the run passed, the
 targets of the clock-tree plan among them. The flow on main is the flow of
-that run; the commits after it change documents and records, a comment in
-`flow/eco.tcl`, and add the analysis target `make eco-gap`. A whole
+that run; the commits after it change documents and records, add the analysis
+target `make eco-gap`, and add to `flow/eco.tcl` a comment and the setting
+`ECO_SETUP_ROUNDS`, whose default keeps the stage as it ran. A whole
 run at 2737213, one commit earlier and without the ECO stage's setup margin
 ([runs/signoff_2737213.rst](runs/signoff_2737213.rst)), gave the same verdict
-with +1.3 ps of setup at SS.
+with +1.3 ps of setup at SS. A second whole run, at eafa59c, the first
+commit whose README has the section Release 1.0, repeated the run of record:
+the same final database (byte-identical), the same verdict and every figure
+of sign-off's report but a simulation time
+([runs/signoff_eafa59c.rst](runs/signoff_eafa59c.rst)).
 
 ## Targets and measured figures
 
@@ -67,7 +72,8 @@ Each run is recorded under [runs/](runs/), with the table of runs in
 ## Release 1.0
 
 Release 1.0 is **not cut**, and the design is not signed off. The candidate
-is commit d91177d, whose run of record gave `SIGNOFF OPEN`. The release
+is commit d91177d, whose run of record gave `SIGNOFF OPEN`; the whole run
+at eafa59c, whose README first carries this section, gave the same result. The release
 needs `signoff run signoff/tornio_pdec.toml --release` after that run, and
 the release bars allow nothing open, so with the mutant row in
 `signoff/pending` it was not run. Every figure of this README was compared
@@ -161,7 +167,11 @@ Known weaknesses, not limits of the specification:
   across a slice of the PE array (trial N in
   [runs/closure_trials.rst](runs/closure_trials.rst)); a wire-length limit
   for the placement stage's repair, or a copy of the register per slice, was
-  not tried. A top level that times the block flat should check hold inside
+  not tried. Trial O, the ECO's setup repair in up to three rounds on the
+  extracted wires (`ECO_SETUP_ROUNDS=3`), read +15.2 ps at SS by the ECO's
+  own extraction from the run of record's routed database, with hold and
+  shift as before; it was not taken through sign-off or a whole run, and
+  main keeps one round. A top level that times the block flat should check hold inside
   it again.
 - The ECO stage's setup repair ended at +15.9 ps by its own estimate and
   read +5.8 ps once extracted, on a path whose cells it had not changed.
@@ -169,7 +179,7 @@ Known weaknesses, not limits of the specification:
   loads that path's 68-load net, and the resizer then estimates the net
   from placement (32.3 ps of wire delay against 55.3 ps extracted), so the
   path, at +7.59 ps before the repair, read +40.6 ps in its view and was
-  not repaired. A fix in the ECO stage was not tried.
+  not repaired. Trial O (above) works round it; it is not yet the flow.
 - Sign-off's DRC deck ran on 72 of the die's 357 windows, drawn by its
   default seed, and does not judge 44,134 markers in 17 rules that stock
   blocks break too. Eight more draws on the run of record's database
