@@ -51,6 +51,10 @@ commit named.
      - none (flow only); run of record, same draw and survivors
      - 24 of 30
      - 17 of 20
+   * - eafa59c
+     - none (documents only); whole run, same draw, verdicts and survivors
+     - 24 of 30
+     - 17 of 20
 
 The cycle-exact check was the third attempt. It was aimed at the survivors
 that could at worst stall the decoder for a cycle, since a stall moves the
@@ -121,6 +125,15 @@ above answers the mutant as drawn:
        in a write frame once as the inverted data byte 0 and three times as
        its own inverse, so it ends correct; ``req_wdata`` is read only in a
        write, and only after the frame has ended.
+
+Sign-off replaces a mutant that its own proof shows to change no output.
+In the run of record and the run at eafa59c, the proof logs in the mutants
+folder were read for the six survivors: for 1, 3, 22, 24 and 27 each log is
+empty, so the proof ended at its time limit with no answer, and for 12 the
+proof reports SATISFIABLE on a model that its log calls combinational (no
+registers), where the inverted delay stage reaches an output as logic,
+while in simulation it only clocks flops in shift. The report counts 0 mutants proved equivalent. Sign-off's
+documentation allows that its analysis may not finish on a large design.
 
 No port shows any of them, so the row ``tornio_pdec:mutants:all`` stays in
 ``signoff/pending`` with 24 of 30. It keeps a release from being cut, since

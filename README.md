@@ -71,13 +71,16 @@ Each run is recorded under [runs/](runs/), with the table of runs in
 
 ## Release 1.0
 
-Release 1.0 is **not cut**, and the design is not signed off. The candidate
-is commit d91177d, whose run of record gave `SIGNOFF OPEN`; the whole run
-at eafa59c, whose README first carries this section, gave the same result. The release
+Release 1.0 is **not cut**, and the design is not signed off. The release
+candidate is commit eafa59c, the first whose README carries this section:
+its uninterrupted whole `make signoff` gave `SIGNOFF OPEN` and repeated the
+run of record at d91177d, from which the figures here come, with a
+byte-identical final database. The release
 needs `signoff run signoff/tornio_pdec.toml --release` after that run, and
 the release bars allow nothing open, so with the mutant row in
 `signoff/pending` it was not run. Every figure of this README was compared
-with that run's output and reports.
+with the run of record's output and reports; the run at eafa59c gave the
+same figures ([runs/signoff_eafa59c.rst](runs/signoff_eafa59c.rst)).
 
 Open at the candidate:
 
