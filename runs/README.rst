@@ -454,13 +454,13 @@ reaches the clock tree and routing.
      - 7,608.6
      - `signoff_eafa59c.rst`
    * - trial O (ECO setup in three rounds on the extraction, from 5_2_route of d91177d, 4 threads)
-     - ECO stage
+     - ECO stage, finish, sign-off's slack and electrical checks
      - 32
-     - +15.24
+     - +15.2
      - 0
-     -
-     - +189.31 (ECO shift pass)
-     - +9.50 FF (func)
+     - +15.2
+     - +189.3
+     - +9.5 FF (func)
      -
      - 0 (router)
      -

@@ -520,9 +520,40 @@ reroute, on its own extraction:
      - +189.31 ps
      - +10.69 ps
 
-In the run of record the ECO's summary was within 0.2 ps of sign-off's
-slack check in each of these columns, but trial O's database was not taken
-through the finish, the GDS or sign-off, so its figures are the ECO's own.
+Trial O's database was then taken through the flow's finish (fill and
+final database, ``make -o 5_3_fillcell.odb 6_final.odb`` in a build folder
+holding the whole run at eafa59c with trial O's ECO output in place) and
+sign-off's slack and electrical checks (``signoff run ... --only
+slack,electrical -j 4``, each with its own ``--out``). Both passed (51 of 51
+and 19 of 19 items):
+
+.. list-table:: Sign-off on trial O's final database (ps)
+   :header-rows: 1
+
+   * - mode
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+   * - func, capture
+     - +15.2
+     - +144.3
+     - +198.1
+     - +17.0
+     - +15.6
+     - +9.5
+   * - shift
+     - +189.3
+     - +827.7
+     - +1,157.0
+     - +22.3
+     - +19.9
+     - +10.7
+
+The GDS, DRC, LVS, IR, the views and the other sign-off checks were not run
+on it.
 A reread SPEF puts a split net's whole old wiring on the part that kept its
 name: in trial O one net that the slew repair split (``net15448``) drew
 1,001 warnings that its former loads are no longer on it, and it read

@@ -62,7 +62,8 @@ setup margin alone does not make the repair's end figure a bound.
 
 Tried since, as trial O (``runs/closure_trials.rst``): the setup repair in
 up to three rounds, with the input SPEF read again after each, read +15.24
-ps at SS by the ECO's own extraction, from the same routed database. Not
+ps at SS by the ECO's own extraction, from the same routed database, and
++15.2 ps in sign-off's slack check. Not
 tried: estimating edited nets from the global routes instead of from
 placement, or keeping the repair off loads of long nets. A change of the
 ECO stage needs a whole run of its own; main keeps the flow of the run of

@@ -171,10 +171,10 @@ Known weaknesses, not limits of the specification:
   [runs/closure_trials.rst](runs/closure_trials.rst)); a wire-length limit
   for the placement stage's repair, or a copy of the register per slice, was
   not tried. Trial O, the ECO's setup repair in up to three rounds on the
-  extracted wires (`ECO_SETUP_ROUNDS=3`), read +15.2 ps at SS by the ECO's
-  own extraction from the run of record's routed database, with hold and
-  shift as before; it was not taken through sign-off or a whole run, and
-  main keeps one round. A top level that times the block flat should check hold inside
+  extracted wires (`ECO_SETUP_ROUNDS=3`), from the run of record's routed
+  database, passed sign-off's slack and electrical checks with +15.2 ps of
+  setup at SS and hold and shift as before (+9.5 ps at FF); the other
+  checks and a whole run with it were not made, and main keeps one round. A top level that times the block flat should check hold inside
   it again.
 - The ECO stage's setup repair ended at +15.9 ps by its own estimate and
   read +5.8 ps once extracted, on a path whose cells it had not changed.
