@@ -199,7 +199,8 @@ own-checks:
 	-NETLIST=$(RESULTS)/6_final.v CHAINS=$(CHAIN_FILE) checks/shift_sim.sh
 	-checks/fourstate.sh
 
-signoff: $(RESULTS)/6_final.gds signoff-inputs views
+# The release's views are named as files, since `views` also builds the ECO's
+signoff: $(RESULTS)/6_final.gds signoff-inputs $(VIEW_FILES)
 	-signoff run signoff/tornio_pdec.toml --record --out $(SIGNOFF_OUT)/func
 	-signoff run signoff/tornio_pdec_shift.toml --only power,ir --out $(SIGNOFF_OUT)/shift
 	-$(MAKE) --no-print-directory views-check

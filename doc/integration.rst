@@ -156,7 +156,9 @@ Views
 
 ``make views`` writes the hand-off views into ``views/`` beside the final
 database, from the committed scripts and the flow's final results, and
-``make views-check`` reads every one of them back.
+``make views-check`` reads every one of them back. ``make views`` then
+builds the flip limit ECO's database and writes the views of release 1.1
+beside it as well (``make eco-views`` alone; see Release 1.1 below).
 
 .. list-table::
    :header-rows: 1
@@ -291,7 +293,7 @@ What you must change at the top level:
 
 - Take the views of release 1.1 from ``views/`` beside the ECO's final
   database (``build/flow/results/asap7/tornio_pdec/flip_limit/views/``,
-  written by ``make eco-views``): GDS, LEF, netlists, SPEF, timing models
+  written by ``make views`` or ``make eco-views``): GDS, LEF, netlists, SPEF, timing models
   and constraints are all new. The LEF of release 1.1 has the same lines as
   release 1.0's apart from its comment lines.
 - Generate the scan patterns again from the new chain definition. Chain 0
@@ -307,8 +309,10 @@ Known limits
 
 - The block is not signed off: sign-off's mutant bar is open (24 of 30
   mutants caught, 26 needed), in release 1.0 (commit eafa59c, verdict
-  ``SIGNOFF OPEN``) and in release 1.1 (README).
-- Setup at SS has 5.8 ps of margin inside the block and hold at FF 9.5 ps;
+  ``SIGNOFF OPEN``) and in release 1.1 (commit fadd9a0, verdict
+  ``SIGNOFF OPEN``; see the README).
+- Setup at SS has 5.8 ps of margin inside the block and hold at FF 9.5 ps
+  in release 1.0 (13.3 ps and 10.1 ps in release 1.1);
   the models carry no derates (see above). Time hold inside the block again
   when the top is timed flat.
 - The SRAM views are typical only, and sign-off derates them by 10%; paths

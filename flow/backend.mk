@@ -148,7 +148,7 @@ $(foreach corner,$(VIEW_CORNERS),\
 
 # Read every view back: abstract and models in a small top, parasitics,
 # GDS, chains against the netlist, and each model against flat timing
-views-check: views checks/views.sh checks/views.py
+views-check: $(VIEW_FILES) checks/views.sh checks/views.py
 	VIEWS=$(VIEWS_DIR) DB=$(BACKEND_OUT)/6_final.odb SHIFT_SDC=$(BACKEND_OUT)/shift_flow.sdc checks/views.sh
 
 # Trace the chains in the database against the chain file

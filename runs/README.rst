@@ -480,6 +480,19 @@ reaches the clock tree and routing.
      - 57,388 (standard)
      - 7,616.9
      - `eco_flip_limit.rst`
+   * - whole run at fadd9a0: release 1.0, then the flip limit ECO (release 1.1), 12 threads
+     - sign-off of both
+     - 32
+     - +5.8 (1.0), +13.3 (1.1)
+     - 0
+     - +5.8 (1.0), +13.3 (1.1)
+     - +188.4 (1.0), +188.7 (1.1)
+     - +9.5 FF (1.0), +10.1 FF (1.1)
+     - 0
+     - 0
+     - 57,329 (1.0), 57,388 (1.1)
+     - 7,608.6 (1.0), 7,616.9 (1.1)
+     - `signoff_fadd9a0.rst`
 
 Figures of the bench come from ``signoff run --only bench``; the latest are in
 the README's table.

@@ -6,8 +6,9 @@ database of release 1.0, under ``eco/flip_limit/`` (plan, patches, netlist
 patch and make targets). This record is of the ECO's first complete run, made
 stage by stage on the final database of the whole run at eafa59c, which is
 byte-identical to the run of record's. The release's flow was not run again
-here; a whole ``make signoff`` from a clean checkout, which rebuilds the
-release and then the ECO, has not been made yet.
+here. The whole ``make signoff`` from a clean checkout at fadd9a0, which
+rebuilt the release and then the ECO at 12 threads, repeated every figure of
+this record (``runs/signoff_fadd9a0.rst``).
 
 How it ran
 ----------
@@ -143,8 +144,10 @@ RTL. The views read-back passed 77 of 77 (largest model-to-flat difference
 
 Not run here: a whole ``make signoff`` from a clean checkout, which builds
 release 1.0 and then the ECO under make at the pinned 12 threads. The stages
-of this record ran at 10 threads, so their databases are not the ones that
-such a run will make.
+of this record ran at 10 threads. That run was made later, at fadd9a0
+(``runs/signoff_fadd9a0.rst``): every figure above came out the same; the
+databases' bytes were not compared, since this record's database was lost
+with the machine.
 
 What failed on the way
 ----------------------

@@ -28,7 +28,10 @@ with +1.3 ps of setup at SS. A second whole run, at eafa59c, the first
 commit whose README has the section Release 1.0, repeated the run of record:
 the same final database (byte-identical), the same verdict and every figure
 of sign-off's report but a simulation time
-([runs/signoff_eafa59c.rst](runs/signoff_eafa59c.rst)).
+([runs/signoff_eafa59c.rst](runs/signoff_eafa59c.rst)). A third, at
+fadd9a0, built release 1.0 with the same figures and then the flip limit
+ECO of release 1.1 in one `make signoff`
+([runs/signoff_fadd9a0.rst](runs/signoff_fadd9a0.rst)).
 
 ## Targets and measured figures
 
@@ -107,8 +110,9 @@ ECO of release 1.1 lives in `eco/flip_limit/` and leaves the release's
 RTL, scripts and database as they are.
 
 `make views` writes the hand-off views into
-`build/flow/results/asap7/tornio_pdec/p32/views/`, and `make views-check`
-reads each one back (`make signoff` runs both):
+`build/flow/results/asap7/tornio_pdec/p32/views/`, then those of release
+1.1 (see below), and `make views-check` reads each view of release 1.0 back
+(`make signoff` runs both, and the ECO's read-back):
 
 | view | file |
 |---|---|
@@ -148,48 +152,69 @@ release 1.0: the RTL, bench and model changes are patches in
 `eco/flip_limit/patch.tcl`, and the release's scripts rebuild the release
 database as before. The plan, its review (review rows 28 to 33) and the
 interface rows of the register are in `eco/flip_limit/plan.rst`, the design
-review and the interface specification. Release 1.1 is **not cut and not
-signed off**: the ECO has not yet had a whole `make signoff` from a clean
-checkout, and its mutant bar is open as in release 1.0.
+review and the interface specification.
 
-The ECO ran stage by stage on the final database of the whole run at
-eafa59c, which is the release's database byte for byte
-([runs/eco_flip_limit.rst](runs/eco_flip_limit.rst)), and sign-off's
-configuration of the ECO (`signoff/tornio_pdec_flip_limit.toml`) judged it:
+Release 1.1 is commit fadd9a0. Its verdict is `SIGNOFF OPEN` with 28
+checks passed, and it is **not signed off**. One uninterrupted `make
+signoff` from a clean checkout at fadd9a0, with an empty build folder and 12
+threads, built release 1.0 with the figures of its run of record, then the
+ECO, and ran both sign-offs, both views read-backs and both sets of own
+checks ([runs/signoff_fadd9a0.rst](runs/signoff_fadd9a0.rst), 4 h 10 min).
+The release database's bytes could not be compared with the earlier runs',
+whose databases were lost with the machine and whose MD5 was not written
+down; its sign-off figures file came out with the same bytes as the
+committed one, and its excerpts repeat those of the run at eafa59c line for
+line but for run times and check order. Both MD5s are now in the run's
+excerpts. `signoff run --release` was not run, since its bars allow nothing
+open. The commits after fadd9a0 change records and documents, and make
+`make views` write the ECO's views too; no flow script, RTL or patch
+changed.
 
-| figure | release 1.0 (run of record) | release 1.1 (ECO run) |
+Figures of that run; the ECO's sign-off configuration is
+`signoff/tornio_pdec_flip_limit.toml`:
+
+| figure | release 1.0 (run of record) | release 1.1 (whole run at fadd9a0) |
 |---|---|---|
-| cells added, moved, removed (sign-off's frozen check) | | 59 added (58 by the patch, 1 buffer by the ECO stage), 0 moved, 0 removed; pins, pin order and outline unchanged |
+| cells added, moved, removed (sign-off's frozen check) | | 59 added (58 by the patch, 1 buffer by the ECO stage), 0 moved, 0 removed, 1 resized, 188 nets rerouted; pins, pin order, outline and placement 0 changes |
 | setup, func and capture, SS / TT / FF | +5.8 / +144.6 / +197.9 ps | +13.3 / +144.3 / +198.1 ps |
 | hold, func and capture, SS / TT / FF | +16.4 / +15.3 / +9.5 ps | +16.1 / +15.0 / +10.1 ps |
 | setup, shift, SS / TT / FF | +188.4 / +827.1 / +1,156.6 ps | +188.7 / +827.4 / +1,156.8 ps |
 | hold, shift, SS / TT / FF | +22.3 / +19.9 / +10.7 ps | +22.3 / +19.9 / +10.7 ps |
 | IR drop, peak decode | 30.12 mW: VDD 1.83%, VSS 2.00% | 30.13 mW: VDD 1.83%, VSS 2.00% |
 | IR drop, shift | 12.93 mW: VDD 0.67%, VSS 0.82% | 12.94 mW: VDD 0.67%, VSS 0.82% |
-| equivalence with the patched RTL | | 6,875 of 6,875 registers proved |
+| equivalence with the patched RTL | | proved |
+| cells | 57,329 | 57,388 |
 | chains | 423 to 434 cells | 423 to 437 cells (3.31%), chains 0 and 7 four cells longer |
 | throughput at limits 0 and 2, N = 1,024, every attempt failing | | 1,829 and 4,540 cycles (bounds 2,400 and 7,200) |
 | views read-back | 77 of 77 | 77 of 77 |
 | own checks | all passed | all passed: chain trace, floorplan 22 of 22, final check 19 of 19, shift simulation 16 of 16 chains, four-state 9 of 9 |
+| mutants | 24 of 30, control 17 of 20 | 24 of 30, control 17 of 20 (the ECO's draw: the same mutants and survivors, none in the new logic) |
 
-The verdict of the ECO's sign-off is `SIGNOFF OPEN` with 28 checks passed:
-only the mutant bar is open (24 of 30 caught, 26 needed, control 17 of 20;
-the same draw and survivors as release 1.0), on its row in
-`signoff/pending`. The frozen check passed (`cells_moved` 0 against a goal of
-0, `cells_added` 59 against 120), the equivalence and RTL checks passed
-against the patched RTL, and the gate-level bench passed 24 of 24. The shift
-workload's power and IR passed in the second configuration
-(`signoff/tornio_pdec_flip_limit_shift.toml`). The run was made twice on the
-same database, the second time with `--record`; 120 of its 121 figures were
-equal, all but the simulation time. A whole `make signoff` from a clean
-checkout, which would build release 1.0 byte for byte and then the ECO, is
-the open step of release 1.1.
+Only the mutant bar is open in the ECO's sign-off (24 of 30 caught, 26
+needed), on its row in `signoff/pending`. The frozen check passed
+(`cells_moved` 0 against a goal of 0, `cells_added` 59 against 120), the
+equivalence and RTL checks passed against the patched RTL, and the
+gate-level bench passed 24 of 24. The shift workload's power and IR passed
+in the second configuration (`signoff/tornio_pdec_flip_limit_shift.toml`).
+These figures equal those of the ECO's first record, made stage by stage at
+10 threads on the database of the run at eafa59c
+([runs/eco_flip_limit.rst](runs/eco_flip_limit.rst), which also lists what
+failed on the way).
+
+Open at release 1.1:
+
+- mutants, as in release 1.0 (see Release 1.0); no mutant of the ECO's draw
+  falls in the logic that the ECO adds, which only the bench's own tests and
+  three hand-made RTL faults exercise;
+- the known weaknesses below, as for release 1.0.
 
 `make eco-layout` builds the ECO's database in
-`build/flow/results/asap7/tornio_pdec/flip_limit/`, `make eco-views` its
-views, and `make eco-signoff` both of its sign-off runs, the views read-back
-and the own checks; `make signoff` runs `eco-signoff` after the release's
-own. The integration notes say what an integrator must change.
+`build/flow/results/asap7/tornio_pdec/flip_limit/`, `make eco-views` (and
+`make views`) its views in `views/` beside it, and `make eco-signoff` both of
+its sign-off runs, the views read-back and the own checks; `make signoff`
+runs `eco-signoff` after the release's own. The ECO's IR reports are under
+`build/signoff-runs/eco-func/ir` and `build/signoff-runs/eco-shift/ir`. The
+integration notes say what an integrator must change.
 
 ## Status
 
@@ -316,13 +341,16 @@ signoff/tornio_pdec.toml --record` (every check, peak-decode workload),
 `signoff run signoff/tornio_pdec_shift.toml --only power,ir` (the shift
 workload), `make views-check` and the own checks (`checks/final.tcl`,
 `checks/shift_sim.sh`, the chain trace, the floorplan check on the final
-database and the four-state simulation). The run of record at d91177d took
-2 h 46 min at the default of 12 threads on this 15-core machine, with
+database and the four-state simulation), then the same for the flip limit
+ECO of release 1.1 (`make eco-signoff`, see Release 1.1). The run of
+record at d91177d, which predates the ECO, took 2 h 46 min at the default of 12 threads on this 15-core machine, with
 another whole run and CI beside it for part of that time. OpenROAD's
 results repeat exactly only at the same thread count, so a run that is
 compared with the run of record keeps the default (`make signoff
 THREADS=12`); at that count the runs at 00c931e, 2737213 and d91177d gave the
-same databases, byte for byte, up to detailed routing. The
+same databases, byte for byte, up to detailed routing. The whole run at
+fadd9a0, release and ECO, took 4 h 10 min on a machine set up again with
+the same core count. The
 stages and their targets are described in [flow/README.rst](flow/README.rst).
 
 `make views` writes the hand-off views into
@@ -331,4 +359,7 @@ The IR reports are under `build/signoff-runs/func/ir` and
 `build/signoff-runs/shift/ir`. Short excerpts of the run of record, IR drop
 per rail with the worst instances for both workloads included, are in
 [runs/excerpts/signoff_d91177d.txt](runs/excerpts/signoff_d91177d.txt),
-written by `runs/excerpt.sh` from the run's output and reports.
+written by `runs/excerpt.sh` from the run's output and reports; those of the
+whole run at fadd9a0, the ECO's part and both final databases' MD5 included,
+are in [runs/excerpts/signoff_fadd9a0.txt](runs/excerpts/signoff_fadd9a0.txt)
+(the script now needs a log with the ECO's part).
