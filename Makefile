@@ -199,13 +199,34 @@ own-checks:
 	-NETLIST=$(RESULTS)/6_final.v CHAINS=$(CHAIN_FILE) checks/shift_sim.sh
 	-checks/fourstate.sh
 
-# The release's views are named as files, since `views` also builds the ECO's
+# Every release in turn: release 1.0, the flip limit ECO (release 1.1) and
+# the spare cell ECO (release 1.2). Each release's sign-off runs in the
+# background beside the next release's build, with its output in a log of
+# its own; the builds keep their thread count, so their databases are those
+# of a run one stage at a time. The release's views are named as files,
+# since `views` also builds the ECOs'.
+SIGNOFF_LOGS = $(CURDIR)/build/signoff-logs
+
+.PHONY: release-signoff
 signoff: $(RESULTS)/6_final.gds signoff-inputs $(VIEW_FILES)
+	@mkdir -p $(SIGNOFF_LOGS)
+	@echo "signoff: release 1.0 sign-off beside the build of release 1.1, output in $(SIGNOFF_LOGS)/release_1.0.log"
+	@$(MAKE) --no-print-directory release-signoff > $(SIGNOFF_LOGS)/release_1.0.log 2>&1 & \
+	  $(MAKE) --no-print-directory eco-synth eco-layout eco-views; built=$$?; wait; exit $$built
+	@grep -h '^SIGNOFF\|passed, [0-9]* failed' $(SIGNOFF_LOGS)/release_1.0.log || true
+	@echo "signoff: release 1.1 sign-off beside the build of release 1.2, output in $(SIGNOFF_LOGS)/release_1.1.log"
+	@$(MAKE) --no-print-directory eco-signoff > $(SIGNOFF_LOGS)/release_1.1.log 2>&1 & \
+	  $(MAKE) --no-print-directory spares-layout spares-views; built=$$?; wait; exit $$built
+	@grep -h '^SIGNOFF\|passed, [0-9]* failed' $(SIGNOFF_LOGS)/release_1.1.log || true
+	@echo "signoff: release 1.2 sign-off, output in $(SIGNOFF_LOGS)/release_1.2.log"
+	@$(MAKE) --no-print-directory spares-signoff > $(SIGNOFF_LOGS)/release_1.2.log 2>&1; status=$$?; \
+	  grep -h '^SIGNOFF\|passed, [0-9]* failed' $(SIGNOFF_LOGS)/release_1.2.log; exit $$status
+
+release-signoff: $(RESULTS)/6_final.gds signoff-inputs $(VIEW_FILES)
 	-signoff run signoff/tornio_pdec.toml --record --out $(SIGNOFF_OUT)/func
 	-signoff run signoff/tornio_pdec_shift.toml --only power,ir --out $(SIGNOFF_OUT)/shift
 	-$(MAKE) --no-print-directory views-check
 	$(MAKE) --no-print-directory own-checks
-	$(MAKE) --no-print-directory eco-signoff
 
 # Verification
 SIGNOFF_CONFIG = signoff/tornio_pdec.toml
@@ -247,6 +268,7 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Flip limit ECO of release 1.1
+# Flip limit ECO of release 1.1, and the spare cell ECO on it (release 1.2)
 include eco/flip_limit/eco.mk
 include eco/flip_limit/layout.mk
+include eco/spares/layout.mk

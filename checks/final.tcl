@@ -2,6 +2,7 @@
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/checks/final_common.tcl
+source $root/flow/spares.tcl
 
 set db_path [open_database]
 set block [ord::get_db_block]
@@ -252,8 +253,14 @@ set group_of [dict create]
 set group_counts {0 0 0 0}
 set stray {}
 set scan_flops 0
+# Unused spare flops have their clock tied low and are judged by checks/spares.tcl
+set spare_flops 0
 foreach inst $std_cells {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[unused_spare_flop $inst]} {
+    incr spare_flops
     continue
   }
   incr scan_flops
@@ -272,7 +279,7 @@ foreach inst $std_cells {
 set shares [lmap count $group_counts {expr {$scan_flops ? 100.0 * $count / $scan_flops : 0}}]
 set largest [tcl::mathfunc::max {*}$shares]
 verdict "largest scan group" [expr {$scan_flops > 0 && [llength $stray] == 0 && $largest <= 27.0}] \
-  [format "%.2f%%, groups %s of %d scan flops" $largest [join $group_counts /] $scan_flops] \
+  [format "%.2f%%, groups %s of %d scan flops, %d unused spare flops left out" $largest [join $group_counts /] $scan_flops $spare_flops] \
   "at most 27%" $stray
 
 # Read the chain file
@@ -306,7 +313,7 @@ if {[file readable $chain_path]} {
 }
 set by_name [dict create]
 foreach inst $std_cells {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![unused_spare_flop $inst]} {
     dict set by_name [plain [$inst getName]] $inst
   }
 }
@@ -464,7 +471,7 @@ set enables 0
 set macro_gates 0
 set unhooked {}
 foreach inst $std_cells {
-  if {![regexp {^(SDFH|ICG)} [[$inst getMaster] getName]]} {
+  if {![regexp {^(SDFH|ICG)} [[$inst getMaster] getName]] || [unused_spare_flop $inst]} {
     continue
   }
   incr enables

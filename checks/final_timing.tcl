@@ -2,6 +2,7 @@
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/checks/final_common.tcl
+source $root/flow/spares.tcl
 
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : ""}]
 set mode [expr {[info exists ::env(MODE)] && $::env(MODE) ne "" ? $::env(MODE) : "shift"}]
@@ -133,10 +134,16 @@ proc arrivals {flops} {
   return $found
 }
 
+# Unused spare flops have their clock tied low and are judged by checks/spares.tcl
 set flops {}
 set stray {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {![is_flop [$inst getMaster]]} {
+    continue
+  }
+  if {[unused_spare_flop $inst]} {
+    incr spare_flops
     continue
   }
   set group [clock_source [[$inst findITerm CLK] getNet]]
@@ -146,7 +153,7 @@ foreach inst [$block getInsts] {
   }
   lappend flops $inst $group
 }
-puts "[expr {[llength $flops] / 2}] flops on a group clock, [llength $stray] on another source"
+puts "[expr {[llength $flops] / 2}] flops on a group clock, [llength $stray] on another source, $spare_flops unused spare flops left out"
 set derated [arrivals $flops]
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0

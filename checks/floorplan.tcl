@@ -1,5 +1,7 @@
 # Floorplan and scan checks
 
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow spares.tcl]
+
 set passed 0
 set failed 0
 
@@ -491,11 +493,17 @@ proc clock_source {net} {
   return $result
 }
 
+# Unused spare flops have their clock tied low and are judged by checks/spares.tcl
 set flops {}
+set spare_flops 0
 foreach inst $std_cells {
   set master [$inst getMaster]
   if {[has_pin $master CLK] && ![has_pin $master GCLK]} {
-    lappend flops $inst
+    if {[unused_spare_flop $inst]} {
+      incr spare_flops
+    } else {
+      lappend flops $inst
+    }
   }
 }
 set flop_count [llength $flops]
@@ -514,7 +522,7 @@ foreach inst $flops {
     lappend stray "[plain [$inst getName]] is clocked from $value"
   }
 }
-puts "$flop_count flops, by group: $group_counts"
+puts "$flop_count flops, by group: $group_counts, $spare_flops unused spare flops left out"
 verdict "flops on a group clock" [expr {[llength $stray] == 0 && $flop_count > 0}] \
   "[llength $stray] of $flop_count on another source" "0" $stray
 set largest 0.0

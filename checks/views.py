@@ -299,8 +299,20 @@ def chains(arguments):
     problems += [f"{name} not declared" for name in ("test_clk", "test_mode", "scan_en") if name not in named]
     verdict("test signals", not problems, f"{len(named)} declared", "test_clk, test_mode and scan_en, each an input", problems)
 
-    # Each chain traced from its scan input
-    scan_flops = {name for name, (master, _) in netlist.instances.items() if master.startswith("SDFH")}
+    # Each chain traced from its scan input. An unused spare flop, with its
+    # CLK, D, SE and SI all on a spare tie cell, belongs to no chain.
+    def unused_spare(name):
+        if not name.startswith("spare_"):
+            return False
+        for pin in ("CLK", "D", "SE", "SI"):
+            driver = netlist.driver.get(netlist.net(name, pin))
+            if driver is None or not re.match(r"spare_\d+_tie_", driver[0]) or not netlist.master(driver[0]).startswith("TIELO"):
+                return False
+        return True
+
+    flops = [name for name, (master, _) in netlist.instances.items() if master.startswith("SDFH")]
+    scan_flops = {name for name in flops if not unused_spare(name)}
+    print(f"views: {len(flops) - len(scan_flops)} unused spare flops left out of the chains")
     on_chains = 0
     for chain in range(16):
         entry = defined.get(chain)

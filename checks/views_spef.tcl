@@ -59,7 +59,21 @@ foreach line [split $report \n] {
     lappend names $name
   }
 }
+
+# An output left open, as on an unused spare cell, drives no net and has
+# nothing to annotate
+set open {}
+set missing {}
+foreach name $names {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 1 && [$pin net] eq "NULL"} {
+    lappend open $name
+  } else {
+    lappend missing $name
+  }
+}
 set nets [llength [get_nets -hierarchical *]]
-verdict "parasitics annotated" [expr {$unannotated == 0 && $nets > 0 && [regexp {Found \d+ unannotated} $report]}] \
-  "$unannotated of $nets nets' drivers unannotated" "every driven net" $names
+verdict "parasitics annotated" [expr {[llength $missing] == 0 && [llength $names] == $unannotated && $nets > 0 &&
+                                      [regexp {Found \d+ unannotated} $report]}] \
+  "[llength $missing] of $nets nets' drivers unannotated, [llength $open] open outputs" "every driven net" $missing
 finish

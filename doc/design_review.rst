@@ -246,3 +246,46 @@ review's findings; row 33 was found by the equivalence check during the work.
      - moderate
      - The answer is gated by ``access_state[1]`` clear and by the core reset as well (two more cells). The write enable of ``flip_limit`` keeps bit 2 alone, as the RTL's ``write_ok`` does.
      - sign-off's equivalence check on the patched database
+
+Findings on the spare cell ECO
+------------------------------
+
+The plan of the spare cell ECO of release 1.2 (its own plan document, in the
+ECO's folder) was reviewed before design work in the same way, by a reviewer
+who was given only the requirements and that plan. Rows 34 to 38 are the
+review's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 34
+     - The spare flops' ``CLK`` is tied low, so OpenSTA's ``check_setup`` lists 192 register clock pins without a clock (shown on one ``SDFHx1`` wired as planned), and sign-off's constrained check, which asks for a clean ``check_setup``, would fail in every mode.
+     - none
+     - No change: the flops stay off the clock trees. Sign-off's constrained and clocks checks passed on the ECO's database (26 of 26 and 18 of 18 items), so they do not count a register whose clock pin is tied to a constant. The project's own final check did count them, in its clock sessions (192 flops "clocked from" a tie cell), and now leaves unused spare flops out there as well.
+     - sign-off's constrained and clocks checks on the ECO's database; own final check
+   * - 35
+     - The distance derivation counted only the drive into 18 um of wire (20 ps). With the slower slew at the load, 18 um on one net adds 28.7 ps at SS, and a gate inserted into a net needs a wire out and one back, 53.4 ps (``NAND2x1`` to ``NAND2x1`` to ``INVx1``).
+     - moderate
+     - The plan states the full cost, about 1.6 ps/um a leg and 3.0 ps/um of distance for an insertion, so a spare at the limit suits a path with about 55 ps of slack at SS. A 20 ps insertion would need about 6.5 um a leg and about 7.7 times the clusters (18% of the logic area), so the 2% share and the 18 um limit stay.
+     - the plan's derivation, timed in OpenSTA with the slow-corner Liberty; the spare check's distance per kind
+   * - 36
+     - An area-weighted centroid can fall on a macro with logic on both sides. On a 64x64 register file it lands 5.3 um from the nearest site, beyond the 3 um allowed for the legalizer, and the far side's cells then lie about 20 um from the spares, while the planner measured from the centre.
+     - moderate
+     - ``eco/spares/clusters.py`` moves every centre inside a macro or its halo to 0.5 um outside the halo before it adds centres for the reach, and the spare check measures from the legalized spares. On release 1.1's database no centre fell on a macro, and the largest displacement was 3.38 um.
+     - spare check: distance per kind on the final database, at most 18 um
+   * - 37
+     - Leaving flops out of the scan checks by the name ``spare_*`` would also leave out a spare that a later change uses as a register, so a chain or clock mistake in that change would not show, and the spare check would fail the correct change.
+     - moderate
+     - A spare flop is left out only while its ``CLK``, ``D``, ``SE`` and ``SI`` are all on a spare tie net (``flow/spares.tcl``). A used spare counts as an ordinary flop in the chain, clock group and share checks, and the spare check judges the unused spares and lists the used ones.
+     - own chain trace, floorplan and final checks; spare check
+   * - 38
+     - The plan counted 14 spares in a cluster whose table holds 13, and set ``cells_added`` to at most twice a count that it never fixed, which would also pass every cluster placed twice.
+     - minor
+     - A cluster is 13 spares and two ties, 15 cells. The plan gives the count on release 1.1's database (96 clusters, 1,440 cells), the planner prints it, and sign-off's goal holds ``cells_added`` to exactly 1,440.
+     - sign-off's frozen check and goals on the ECO's database

@@ -304,6 +304,81 @@ What you must change at the top level:
 - Firmware that needs the release 1.0 behaviour leaves ``FLIP_LIMIT`` at 8.
   A driver that probed index ``0x06`` for ``BAD_ADDRESS`` now reads 8.
 
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to the base layers of release 1.1, so that a
+later change of function can be made in metal alone. The function, the
+ports, the pins, the outline and every cell of release 1.1 are unchanged,
+so the block drops into the same slot. Take the views of release 1.2 from
+``build/flow/results/asap7/tornio_pdec/spares/views/`` (``make
+spares-views``). The chain definition is that of release 1.1, so the scan
+patterns stay.
+
+The spares lie in 96 clusters over the standard-cell area, none under a
+macro or in its halo. Each cluster holds the same 13 cells and two tie
+cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - master
+     - per cluster
+   * - ``nand2``, ``nor2``, ``inv``
+     - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``, ``INVx1_ASAP7_75t_R``
+     - 2 each
+   * - ``buf``, ``aoi21``, ``oai21``
+     - ``BUFx2_ASAP7_75t_R``, ``AOI21x1_ASAP7_75t_R``, ``OAI21x1_ASAP7_75t_R``
+     - 1 each
+   * - ``mux2`` (with an ``inv`` for the select)
+     - ``AO22x1_ASAP7_75t_R``
+     - 1
+   * - ``xnor2``
+     - ``XNOR2x2_ASAP7_75t_R``
+     - 1
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_L``
+     - 2
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_L``
+     - 2
+
+Every standard cell of the block lies within 18 um (Manhattan, centre to
+centre) of a spare of each kind. The spare list
+``views/tornio_pdec_spares.csv`` gives each spare with its cluster, kind,
+master, place, orientation and tie net, and the instances are named
+``spare_NNN_KIND_I`` (for example ``spare_017_nand2_1``), so a script finds
+them with ``spare_*``. Every input is on the cluster's tie net
+(``spare_NNN_low_logic`` for the gates, ``spare_NNN_low_flops`` for the
+flops' ``CLK``, ``D``, ``SE`` and ``SI``) and every output is open. The
+spares are ``dont_touch`` with placement status ``FIRM``, so no repair
+sizes or removes them and no detailed placement moves them.
+
+A metal-only change uses them as follows:
+
+1. Pick the nearest unused spare of the kind you need from the list. At SS a
+   wire costs about 1.6 ps/um on each leg, including the slower slew at the
+   load, so a gate inserted into a net 18 um away adds about 55 ps.
+2. Take the inputs that you use off the tie net and connect them and the
+   output in the netlist. Leave the spare's other inputs on the tie net.
+3. For a flop, connect ``CLK`` to a leaf net of the clock group of the flops
+   around it and ``SE`` to the scan enable of that group, and put ``SI`` and
+   ``QN`` into a chain of the same group next to it. Write the chain
+   definition again and generate the scan patterns from it.
+4. Open the incremental global route, remove the wires of the nets that you
+   changed, route them and run the detailed route, as the ECO's own script
+   (``eco/spares/place.tcl``) does.
+
+The change may edit the signal wiring of M1 (the router's short pin-access
+segments) to M7 and the vias V1 to V6. It must leave as they are: every cell
+and its place (the base layers, up to each cell's own M1 shapes), the supply
+grid (the M1 and M2 rails and the M5 to M9 straps with their vias), the
+M7 strips reserved for the top level, the pins and the outline. Sign the
+change off with a configuration of its own whose ``[frozen]`` table keeps
+pins, pin order, outline and placement, with ``cells_added`` and
+``cells_moved`` at 0.
+
 Known limits
 ------------
 

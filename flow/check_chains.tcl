@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scan_groups.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 set failures 0
 proc verdict {ok text} {
@@ -124,14 +125,19 @@ for {set chain 0} {$chain < 16} {incr chain} {
   lappend lengths [llength $cells]
 }
 
-# Every scan flop is on exactly one chain
+# Every scan flop but the unused spares is on exactly one chain
 set flop_count 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
-    incr flop_count
+    if {[unused_spare_flop $inst]} {
+      incr spare_flops
+    } else {
+      incr flop_count
+    }
   }
 }
-verdict [expr {$total == $flop_count}] "the chains hold every scan flop ($total of $flop_count)"
+verdict [expr {$total == $flop_count}] "the chains hold every scan flop ($total of $flop_count, $spare_flops unused spare flops left out)"
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
 verdict [expr {$shortest > 0 && $longest <= 1.05 * $shortest}] "chain lengths $shortest to $longest, within 5%"

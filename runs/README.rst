@@ -493,6 +493,166 @@ reaches the clock tree and routing.
      - 57,329 (1.0), 57,388 (1.1)
      - 7,608.6 (1.0), 7,616.9 (1.1)
      - `signoff_fadd9a0.rst`
+   * - spare cell ECO on the final database of release 1.1 from the run at fadd9a0 (release 1.2, 12 threads, stage by stage)
+     - cluster plan, placement, tie nets, route, fill, finish, sign-off of the ECO
+     - 32
+     - +13.0
+     - 0
+     - +13.0
+     - +188.0
+     - +10.1 FF (func)
+     - 0
+     - 0
+     - 58,828 (standard, 1,440 spares)
+     - 7,794.7
+     - `eco_spares.rst`
 
 Figures of the bench come from ``signoff run --only bench``; the latest are in
 the README's table.
+
+Releases
+--------
+
+The design has two named releases, and neither is signed off. Release 1.0
+is commit eafa59c and release 1.1 is commit fadd9a0. Each has its verdict,
+its open items and its hand-off in its own record: release 1.0 in
+``signoff_d91177d.rst`` (section Release 1.0), release 1.1 in
+``eco_flip_limit.rst`` and ``signoff_fadd9a0.rst`` (section Release 1.1).
+Release 1.2, the spare cell ECO, has been run stage by stage
+(``eco_spares.rst``) and is named once a whole ``make signoff`` builds it
+with the two others. The README compares their figures target by target.
+
+Whole runs
+----------
+
+The run of record is one uninterrupted ``make signoff`` from a clean
+checkout at commit d91177d (``signoff_d91177d.rst``). Its verdict is
+``SIGNOFF OPEN`` with 27 checks passed, and only the mutant bar is open (24
+of 30 caught, 26 needed), on its row in ``signoff/pending``. Every timing,
+electrical, clock, physical and power check of sign-off passed, the views
+read-back passed 77 of 77, and every own check of the run passed, the
+targets of the clock-tree plan among them.
+
+Three more whole runs bracket it:
+
+- The run at 2737213, one commit earlier and without the ECO stage's setup
+  margin, gave the same verdict with +1.3 ps of setup at SS
+  (``signoff_2737213.rst``).
+- The run at eafa59c, the first commit whose README has the section Release
+  1.0, repeated the run of record. It gave the same final database (byte
+  for byte), the same verdict and every figure of sign-off's report but a
+  simulation time (``signoff_eafa59c.rst``).
+- The run at fadd9a0 built release 1.0 with the same figures and then the
+  flip limit ECO of release 1.1 in one ``make signoff``
+  (``signoff_fadd9a0.rst``).
+
+When release 1.1 was recorded (e89367f), the release flow on main was still
+the flow of the run of record. The commits after d91177d change documents
+and records, add the analysis target ``make eco-gap``, and add to
+``flow/eco.tcl`` a comment and the setting ``ECO_SETUP_ROUNDS``, whose
+default keeps the stage as it ran. The release sections of the records
+describe the commits after each release.
+
+Run times and thread count
+--------------------------
+
+The run of record, which predates the ECO, took 2 h 46 min at the default of
+12 threads on a 15-core machine, with another whole run and CI beside it for
+part of that time. The whole run at fadd9a0, release and ECO, took 4 h
+10 min on a machine set up again with the same core count.
+
+OpenROAD's results repeat exactly only at the same thread count, so a run
+that is compared with the run of record must keep the default (``make
+signoff THREADS=12``). At that count the runs at 00c931e, 2737213 and d91177d
+gave the same databases, byte for byte, up to detailed routing.
+
+RTL freeze
+----------
+
+RTL freeze is declared. The RTL of the SLVT shift delay line is frozen, and
+the outline that it gave at 48% utilization (core 199.584 x 159.570 um, die
+206.496 x 164.970 um) is fixed in ``flow/setup.tcl`` and is a locked goal
+(die area at most 34,066 um2). The arithmetic is in the specification,
+section Floorplan. One RTL change came after the freeze, for a failing
+gate-level test (review row 22). The mask RAM's port is held shut for four
+``clk`` cycles after a shift by four plain flops, which stay off the chains.
+
+Known weaknesses
+----------------
+
+These are weaknesses, not limits of the specification. Each holds for both
+releases unless a release is named.
+
+- The mutant bar is missed in both releases (24 of 30 caught, 26 needed).
+  The survivors and the four attempts are in ``mutants.rst`` and in section
+  Release 1.0 of ``signoff_d91177d.rst``.
+- Setup at SS has 5.8 ps of margin in release 1.0, and hold at FF 9.5 ps.
+  The worst setup paths run from one sequencer control register through
+  about 130 loads across a slice of the PE array (trial N in
+  ``closure_trials.rst``). Neither a wire-length limit for the placement
+  stage's repair nor a copy of the register per slice was tried. Trial O,
+  the ECO's setup repair in up to three rounds on the extracted wires
+  (``ECO_SETUP_ROUNDS=3``) from the run of record's routed database, passed
+  sign-off's slack and electrical checks with +15.2 ps of setup at SS, and
+  hold and shift as before (+9.5 ps at FF). The other checks and a whole
+  run with it were not made, and the release 1.0 flow keeps one round.
+  Release 1.1's ECO stage runs the three rounds, restricted to Vt swaps and
+  new buffers, and reaches +13.3 ps of setup at SS and +10.1 ps of hold at
+  FF (``eco_flip_limit.rst``). A top level that times the block flat should
+  check hold inside it again.
+- The ECO stage's setup repair in release 1.0 ended at +15.9 ps by its own
+  estimate and read +5.8 ps once extracted, on a path whose cells it had not
+  changed. The cause is in ``eco_gap.rst``. A cell that the repair swapped
+  loads that path's 68-load net, and the resizer then estimates the net from
+  placement (32.3 ps of wire delay against 55.3 ps extracted). The path, at
+  +7.59 ps before the repair, therefore read +40.6 ps in its view and was
+  not repaired. Trial O works round it, but it is not the release 1.0 flow.
+- Sign-off's DRC deck ran on 72 of the die's 357 windows, drawn by its
+  default seed, and does not judge the markers in 17 rules that stock blocks
+  break too. That marker count moves between runs of one database. It was
+  44,134 in the run of record and at eafa59c, and 44,093 in a whole run at
+  0ebc71f from a checkout in another folder, whose figures in the targets
+  table were all the same. The release 1.0 part of the run at fadd9a0 also
+  counted 44,093, and its ECO part 44,102. Eight more draws on the run of
+  record's database (seeds 1 to 8) and four in a later session (seeds 9 to
+  12) judged 225 distinct windows in all, with 0 violations. The other 132
+  windows were not judged (``drc_seeds.rst``).
+- With the derates applied, the shift spacing at TT and FF falls below
+  400 ps (TT 496.8 / 408.9 / 364.3 ps, FF 406.7 / 337.8 / 304.9 ps, groups
+  0-1 / 1-2 / 2-3, run of record). The specification's bound is on the
+  nominal arrivals, and the derated figures are recorded for information.
+- Results repeat only at the same thread count (section Run times and
+  thread count).
+
+Repository
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - folder
+     - contents
+   * - ``doc/``
+     - the specification, the interface, the design review, integration notes
+   * - ``rtl/``
+     - SystemVerilog RTL, one module per file; ``rtl/models/`` has the macro
+       simulation models
+   * - ``tb/``
+     - the block testbench, written from the interface specification
+   * - ``model/``
+     - the bit-exact reference model and the vector generator
+   * - ``tests/``
+     - vectors (``tests/cases/``) and unit benches (``tests/unit/``)
+   * - ``constraints/``
+     - SDC for the func, capture and shift modes
+   * - ``flow/``
+     - the physical flow (OpenROAD-flow-scripts with the block's own Tcl)
+   * - ``checks/``
+     - the project's own target checks
+   * - ``eco/``
+     - the flip limit ECO of release 1.1: plan, patches, netlist patch,
+       vectors and make targets
+   * - ``signoff/``
+     - the sign-off configuration and the specification's locked limits
+   * - ``runs/``
+     - run records, the layout pictures and report excerpts

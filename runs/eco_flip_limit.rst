@@ -1,14 +1,23 @@
 Flip limit ECO on the release 1.0 database
 ==========================================
 
-Release 1.1 adds the register ``FLIP_LIMIT`` by an ECO on the routed
-database of release 1.0, under ``eco/flip_limit/`` (plan, patches, netlist
-patch and make targets). This record is of the ECO's first complete run, made
-stage by stage on the final database of the whole run at eafa59c, which is
-byte-identical to the run of record's. The release's flow was not run again
-here. The whole ``make signoff`` from a clean checkout at fadd9a0, which
-rebuilt the release and then the ECO at 12 threads, repeated every figure of
-this record (``runs/signoff_fadd9a0.rst``).
+Release 1.1 adds the register ``FLIP_LIMIT`` (index ``0x06``, reset value
+8), with which firmware bounds the flip attempts of a codeword from 0 (a
+plain SC decoder) to 8 (the behaviour of release 1.0). It is made as an ECO
+on the routed database of release 1.0. Its plan, patches, netlist patch and
+make targets are under ``eco/flip_limit/``. The RTL, bench and model changes
+are patches that make applies to a copy, the netlist patch is
+``eco/flip_limit/patch.tcl``, and the release's scripts rebuild the release
+database as before. The plan and its review (review rows 28 to 33)
+are in ``eco/flip_limit/plan.rst`` and the design review, and the register's
+rows are in the interface specification.
+
+This record is of the ECO's first complete run, made stage by stage on the
+final database of the whole run at eafa59c, which is byte-identical to the
+run of record's. The release's flow was not run again here. The whole
+``make signoff`` from a clean checkout at fadd9a0, which rebuilt the release
+and then the ECO at 12 threads, repeated every figure of this record
+(``runs/signoff_fadd9a0.rst``).
 
 How it ran
 ----------

@@ -201,3 +201,10 @@ it clocks flops in shift only, and no port value depends on its polarity
 No port shows any of them, so the row ``tornio_pdec:mutants:all`` stays in
 ``signoff/pending`` with 24 of 30. It keeps a release from being cut, since
 the release bars allow nothing open.
+
+Release 1.2, the spare cell ECO, keeps the RTL and bench of release 1.1,
+so sign-off draws the same mutants there and the same nine survive (24 of
+30, control 17 of 20, in the ECO's stage-by-stage run, ``eco_spares.rst``).
+The spare cells are added to the layout only and are not in the RTL, so no
+mutant can fall in them. The row ``tornio_pdec-spares:mutants:all`` stands
+in ``signoff/pending`` for it.

@@ -35,3 +35,22 @@ tornio_pdec-flip_limit,setup_slack_ns,0.013305
 tornio_pdec-flip_limit,synth_cells,52260
 tornio_pdec-flip_limit,timed_endpoints,38029
 tornio_pdec-flip_limit,wire_length_um,418507
+tornio_pdec-spares,bench_first_pass_cycles,1829
+tornio_pdec-spares,bench_flip_budget_cycles,12481
+tornio_pdec-spares,bench_flip_limit_0_cycles,1829
+tornio_pdec-spares,bench_flip_limit_2_cycles,4540
+tornio_pdec-spares,bench_shift_end_ns,67491
+tornio_pdec-spares,bench_shift_start_ns,44993
+tornio_pdec-spares,cell_area_um2,7794.7
+tornio_pdec-spares,core_area_um2,31847.6
+tornio_pdec-spares,die_area_um2,34065.6
+tornio_pdec-spares,excepted_endpoints,8423
+tornio_pdec-spares,exceptions,19
+tornio_pdec-spares,hold_slack_ns,0.010112
+tornio_pdec-spares,max_delays_ns,1
+tornio_pdec-spares,period_ns,1
+tornio_pdec-spares,power_mw,30.132
+tornio_pdec-spares,setup_slack_ns,0.012956
+tornio_pdec-spares,synth_cells,52260
+tornio_pdec-spares,timed_endpoints,38029
+tornio_pdec-spares,wire_length_um,419410

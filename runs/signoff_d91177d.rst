@@ -117,6 +117,107 @@ Views
      - +10.9 ps
      - setup at ``scan_in[12]``
 
+Each timing model is written in a session with one corner loaded, from
+constraints without ``set_driving_cell``. The models carry no derates, so
+the top level must keep the 5% OCV margin itself. How to use the views is in
+the integration notes (``doc/integration.rst``).
+
+``make views`` writes the hand-off views into
+``build/flow/results/asap7/tornio_pdec/p32/views/``, and ``make
+views-check`` reads each view of release 1.0 back.
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+
+   * - view
+     - file
+   * - layout with fill
+     - ``tornio_pdec.gds``
+   * - abstract
+     - ``tornio_pdec.lef`` (M7 open over the reserved tracks, VDD and VSS on
+       the top layers over the bumps)
+   * - netlist
+     - ``tornio_pdec.v``, and ``tornio_pdec_pg.v`` with supply pins
+   * - parasitics
+     - ``tornio_pdec.spef`` (ASAP7 has one set of extraction rules, so one
+       file serves every corner)
+   * - timing models
+     - ``tornio_pdec_{func,shift}_{SS,FF}.lib``, each with a ``_hold.lib``
+       for the earliest clock-to-output
+   * - constraints
+     - ``tornio_pdec_{func,capture,shift}_{SS,FF}.sdc``, for the top level
+   * - scan chains
+     - ``tornio_pdec.chains``, with the test procedure signals
+   * - IR reports
+     - ``build/signoff-runs/func/ir`` (peak decode) and
+       ``build/signoff-runs/shift/ir`` (shift)
+
 The layout picture ``runs/layout.png`` is of this run's final database,
 drawn by ``flow/picture.tcl`` and reduced with ImageMagick (``convert
 -resize 600x -colors 256``).
+
+Closed by this run
+------------------
+
+The items below were closed earlier, each with its record in ``runs/`` and
+its row in the design review, and this run judged them together:
+
+- Shift hold on the chain hop from the ring segment, with the ring tree
+  balanced with group 0 in shift. Shift hold is +22.3 ps at SS and +10.7 ps
+  at FF.
+- The scan-out slew and RSZ-3006, with U-shaped chains and ``repair_design``
+  after the stitch and at global route. No pin misses its slew limit, and the
+  worst slew is 316.4 ps.
+- Clock slew and port skew under the clock-tree plan of the specification
+  (section Clock trees), at 35.2 ps at TT and 27.8 ps at SS.
+- The balance of the group clock trees and the macro clock lead (review rows
+  23 and 24). The group means are 27.0 ps apart and the leads 17.5 to
+  69.7 ps.
+- Shift group spacing at FF, at 445.3, 429.6 and 452.0 ps.
+- Setup at SS, at +5.8 ps after the ECO stage. The stage reads the
+  constraints after the parasitics (review row 25), repairs setup to a
+  10 ps margin (review row 27) and routed its changes with 0 violations.
+- The shift views' reference register (review row 26). The shift models are
+  11.0 ps at SS and 10.9 ps at FF from flat timing.
+- The gate-level shift run and the shift workload's power and IR (review
+  row 22).
+- The ECO stage's 790,000 router violations and its stops with DRT-1231. A
+  stopped pass now runs again with the named pins' nets rerouted.
+- ``runs/signoff.csv`` is written by ``make signoff --record``, and it was
+  first committed from this run.
+- CI stitches the chains, so ``signoff --early`` judges the scan exceptions.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit eafa59c. Its verdict is ``SIGNOFF OPEN`` with 27
+checks passed, and the design is not signed off. The whole ``make signoff``
+at eafa59c repeated this run with a byte-identical final database
+(``runs/signoff_eafa59c.rst``), and the README's release 1.0 figures are
+this run's. The release bars of ``signoff run signoff/tornio_pdec.toml
+--release`` allow nothing open, so with the mutant row in
+``signoff/pending`` that command was not run. The release is handed off from
+the routed database of this run, under the specification's rule for a target
+that three well-founded attempts have missed: the target stays listed with
+its best figure and its cause.
+
+The mutant bar is the one item open at the release (24 of 30 caught, 26
+needed, control draw 17 of 20, which passes). The six survivors change no
+output at the ports, not even the cycle of a beat, which the bench checks
+against the schedule of the specification. Three rounds of better tests are
+recorded with each survivor's reason in ``runs/mutants.rst``. A fourth
+attempt gave sign-off's own proofs more time, because a proof that shows a
+mutant changes no output replaces that mutant. At 09311e2 ``patience`` went
+from 4 to 360, but each proof still ran under a CPU limit of 20 s. On this
+design the proof's signal-correspondence step alone takes 35 s, so survivors
+1, 3, 22, 24 and 27 got no answer. Survivor 12's proof reports a difference
+on a model in which the delay cell's input pin is itself an output, and in
+the design that pin clocks flops in shift only. The design and the draw stay
+as they are, and ``patience`` is back at 4. The known weaknesses listed in
+``runs/README.rst`` also stand at the release.
+
+The commits after eafa59c change documents and records, add the analysis
+target ``make eco-gap``, and add the settings ``ECO_SETUP_ROUNDS`` (default
+1) and ``patience`` (back at 4), whose defaults keep the release's flow. The
+ECO of release 1.1 lives in ``eco/flip_limit/`` and leaves the release's
+RTL, scripts and database as they are.

@@ -162,3 +162,43 @@ shift workload's power and IR 15 min.
 Not run: ``signoff run --release`` for either configuration, since the
 release bars allow nothing open and both mutant rows are. Release 1.1 is
 therefore cut as ``SIGNOFF OPEN``, not signed off, as release 1.0 is.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit fadd9a0. Its verdict is ``SIGNOFF OPEN`` with 28
+checks passed, and it is not signed off. The release is defined by this run,
+which built release 1.0 with the figures of its run of record, then the
+ECO, and ran both sign-offs, both views read-backs and both sets of own
+checks. In the ECO's sign-off the frozen check passed (``cells_moved`` 0
+against a goal of 0, ``cells_added`` 59 against 120), the equivalence and
+RTL checks passed against the patched RTL, and the gate-level bench passed 24
+of 24.
+
+The release database's bytes could not be compared with those of the
+earlier runs, whose databases were lost with the machine and whose MD5 was
+not written down. Its sign-off figures file came out with the same bytes as
+the committed one, and its excerpts repeat those of the run at eafa59c line
+for line. Only the run times, the order of the checks and the stock-rule
+marker count differ. Both final databases' MD5 are now in the excerpts.
+
+The mutant bar of the ECO's sign-off is the one item open at the release, as
+in release 1.0 (section Release 1.0 of ``runs/signoff_d91177d.rst``). No
+mutant of the ECO's draw falls in the logic that the ECO adds, and only the
+bench's own tests and three hand-made RTL faults exercise that logic. The
+known weaknesses of release 1.0, listed in ``runs/README.rst``, stand for
+this release as well.
+
+``make eco-layout`` builds the ECO's database in
+``build/flow/results/asap7/tornio_pdec/flip_limit/``, ``make eco-views``
+(and ``make views``) writes its views in ``views/`` beside it, and ``make
+eco-signoff`` runs both of its sign-off runs, the views read-back and the
+own checks. ``make signoff`` runs ``eco-signoff`` after the release's own.
+The ECO's IR reports are under ``build/signoff-runs/eco-func/ir`` and
+``build/signoff-runs/eco-shift/ir``. The integration notes
+(``doc/integration.rst``) say what an integrator must change.
+
+The commit that recorded this run (e89367f) changes records and documents,
+and makes ``make views`` write the ECO's views too. It also extends
+``runs/excerpt.sh`` to the ECO's part, so the script now needs a log that
+contains that part. No flow script, RTL or patch changed.
