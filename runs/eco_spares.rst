@@ -13,7 +13,8 @@ how a metal-only change uses the spares.
 This record is of the ECO's first complete run, made stage by stage at 12
 threads on the final database of release 1.1 from the whole run at fadd9a0
 (MD5 ``a62c3efb824cfa63b8d16a2f653d7639``, the database of that run's
-excerpts). Releases 1.0 and 1.1 were not built again here. A whole
+excerpts). Releases 1.0 and 1.1 were not built again here. The final
+database of this run has MD5 ``b57d84fdded0e890b8e4561abed3010e``. A whole
 ``make signoff`` that builds all three releases in one run from a clean
 checkout has not been made yet.
 
@@ -255,7 +256,11 @@ copies of them. The four-state check passed 9 of 9 on release 1.1's RTL.
 The spare check was seen to fail on a bad input: with cluster 000 removed
 (``eco/spares/damage.tcl``, ``make spares-check-selftest``) it gave
 ``FAIL clusters: 95 clusters`` and ``FAIL distance to each kind: farthest
-20.63 um, 8 kinds over``.
+20.63 um, 8 kinds over``. The same target also moves the clock of
+``spare_000_flop_0`` onto a group 0 leaf, as a metal-only change that
+forgot the chain would, and the chain trace then gave ``FAIL the chains
+hold every scan flop (6852 of 6853, 191 unused spare flops left out)``,
+while the spare check listed the flop as used.
 
 The first final check failed four of its targets, because its clock
 sessions traced the spare flops' clocks to a tie cell (192 flops "clocked
