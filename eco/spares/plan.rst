@@ -121,9 +121,9 @@ Amount
 Two percent of release 1.1's standard-cell area is 152.3 um2, which is 82
 clusters of 1.851 um2. The distance bound below adds clusters at the edges
 of the logic, where cells lie far from the rest (beside the input buffer's
-macros, along the die's edges and at the ring node). On the final database
+macros and along the die's edges). On the final database
 of release 1.1 it adds 14, so the plan is 96 clusters of 15 cells, 1,440
-cells and 177.7 um2, which is 2.33% of the logic area.
+cells and 177.8 um2, which is 2.33% of the logic area.
 ``eco/spares/clusters.py`` prints the count and the share on every run,
 and the sign-off configuration holds ``cells_added`` to exactly 1,440, so
 that a change in the plan's count shows.
