@@ -17,10 +17,11 @@ mutants caught, 26 needed). Every other check of sign-off, the views
 read-back and every own check pass. Release 1.0 is commit eafa59c, built as
 in the run of record at d91177d. Release 1.1 is commit fadd9a0 and adds the
 register `FLIP_LIMIT` by an ECO on the routed database of release 1.0.
-Release 1.2 adds 96 clusters of spare cells by an ECO on the routed
-database of release 1.1, so that a later fix can be made in metal alone;
-its figures come from a run stage by stage, and the whole `make signoff`
-that rebuilds all three releases has not been made yet.
+Release 1.2 is commit 715aee9 and adds 96 clusters of spare cells by an
+ECO on the routed database of release 1.1, so that a later fix can be made
+in metal alone. One uninterrupted `make signoff` at 715aee9 built all three
+releases in 4 h 30 min, with the databases of releases 1.0 and 1.1 equal to
+the run at fadd9a0 byte for byte ([runs/signoff_715aee9.rst](runs/signoff_715aee9.rst)).
 
 ## Targets and measured figures
 
@@ -71,14 +72,12 @@ Every run and the release history are in [runs/README.rst](runs/README.rst).
 |---|---|---|---|---|---|
 | 1.0 | eafa59c | `SIGNOFF OPEN`, 27 passed, not signed off | first release, the flow of the run of record at d91177d (repeated at eafa59c and fadd9a0) | [signoff_d91177d.rst](runs/signoff_d91177d.rst), [signoff_eafa59c.rst](runs/signoff_eafa59c.rst) |
 | 1.1 | fadd9a0 | `SIGNOFF OPEN`, 28 passed, not signed off | register `FLIP_LIMIT` (index `0x06`, reset value 8) bounds the flip attempts, made as an ECO on the routed database of release 1.0 | [eco_flip_limit.rst](runs/eco_flip_limit.rst), [signoff_fadd9a0.rst](runs/signoff_fadd9a0.rst) |
-| 1.2 | none yet: no whole run | `SIGNOFF OPEN`, 28 passed, not signed off, from a run stage by stage | 1,440 spare cells in 96 clusters (2.33% of the logic area, every cell within 15.8 um of each kind), placed, tied and routed on the database of release 1.1 with no cell moved, function unchanged | [eco_spares.rst](runs/eco_spares.rst) |
+| 1.2 | 715aee9 | `SIGNOFF OPEN`, 28 passed, not signed off | 1,440 spare cells in 96 clusters (2.33% of the logic area, every cell within 15.8 um of each kind), placed, tied and routed on the database of release 1.1 with no cell moved, function unchanged | [eco_spares.rst](runs/eco_spares.rst), [signoff_715aee9.rst](runs/signoff_715aee9.rst) |
 
 `signoff run --release` was not run for any release, because its bars
-allow nothing open. Release 1.2 is named by the first whole `make signoff`
-that rebuilds releases 1.0 and 1.1 with the databases of the run at fadd9a0
-and builds it, which has not been made yet; its figures here are those of
-the ECO run stage by stage on the final database of release 1.1 from the
-run at fadd9a0.
+allow nothing open. The release 1.2 column comes from the ECO run stage by
+stage on release 1.1's final database; the whole run at 715aee9 built the
+same database (MD5 b57d84fdded0e890b8e4561abed3010e).
 
 ## Open items and known weaknesses
 
