@@ -199,12 +199,13 @@ own-checks:
 	-NETLIST=$(RESULTS)/6_final.v CHAINS=$(CHAIN_FILE) checks/shift_sim.sh
 	-checks/fourstate.sh
 
-# Every release in turn: release 1.0, the flip limit ECO (release 1.1) and
-# the spare cell ECO (release 1.2). Each release's sign-off runs in the
-# background beside the next release's build, with its output in a log of
-# its own; the builds keep their thread count, so their databases are those
-# of a run one stage at a time. The release's views are named as files,
-# since `views` also builds the ECOs'.
+# Every release in turn: release 1.0, the flip limit ECO (release 1.1), the
+# spare cell ECO (release 1.2) and the CRC flag ECO (release 1.3). Each
+# release's sign-off runs in the background beside the next release's build,
+# with its output in a log of its own, and release 1.3's sign-off starts as
+# soon as it is built, beside release 1.2's. The builds keep their thread
+# count, so their databases are those of a run one stage at a time. The
+# release's views are named as files, since `views` also builds the ECOs'.
 SIGNOFF_LOGS = $(CURDIR)/build/signoff-logs
 
 .PHONY: release-signoff
@@ -218,9 +219,15 @@ signoff: $(RESULTS)/6_final.gds signoff-inputs $(VIEW_FILES)
 	@$(MAKE) --no-print-directory eco-signoff > $(SIGNOFF_LOGS)/release_1.1.log 2>&1 & \
 	  $(MAKE) --no-print-directory spares-layout spares-views; built=$$?; wait; exit $$built
 	@grep -h '^SIGNOFF\|passed, [0-9]* failed' $(SIGNOFF_LOGS)/release_1.1.log || true
-	@echo "signoff: release 1.2 sign-off, output in $(SIGNOFF_LOGS)/release_1.2.log"
-	@$(MAKE) --no-print-directory spares-signoff > $(SIGNOFF_LOGS)/release_1.2.log 2>&1; status=$$?; \
-	  grep -h '^SIGNOFF\|passed, [0-9]* failed' $(SIGNOFF_LOGS)/release_1.2.log; exit $$status
+	@echo "signoff: release 1.2 sign-off beside the build of release 1.3, output in $(SIGNOFF_LOGS)/release_1.2.log"
+	@$(MAKE) --no-print-directory spares-signoff > $(SIGNOFF_LOGS)/release_1.2.log 2>&1 & \
+	  $(MAKE) --no-print-directory crc-synth crc-layout crc-views; built=$$?; \
+	  if [ $$built -eq 0 ]; then \
+	    echo "signoff: release 1.3 sign-off, output in $(SIGNOFF_LOGS)/release_1.3.log"; \
+	    $(MAKE) --no-print-directory crc-signoff > $(SIGNOFF_LOGS)/release_1.3.log 2>&1; built=$$?; \
+	  fi; \
+	  wait; exit $$built
+	@grep -h '^SIGNOFF\|passed, [0-9]* failed' $(SIGNOFF_LOGS)/release_1.2.log $(SIGNOFF_LOGS)/release_1.3.log
 
 release-signoff: $(RESULTS)/6_final.gds signoff-inputs $(VIEW_FILES)
 	-signoff run signoff/tornio_pdec.toml --record --out $(SIGNOFF_OUT)/func
@@ -256,7 +263,7 @@ fourstate:
 	checks/fourstate.sh
 
 # CI: every check in turn, then one summary line
-CI_STEPS = model-test bench mutants eco-model-test eco-bench ci-flow early checks fourstate
+CI_STEPS = model-test bench mutants eco-model-test eco-bench crc-model-test crc-bench ci-flow early checks fourstate
 
 ci:
 	@passed=0; failed=0; \
@@ -268,7 +275,10 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Flip limit ECO of release 1.1, and the spare cell ECO on it (release 1.2)
+# Flip limit ECO of release 1.1, the spare cell ECO on it (release 1.2) and
+# the CRC flag ECO on that (release 1.3)
 include eco/flip_limit/eco.mk
 include eco/flip_limit/layout.mk
 include eco/spares/layout.mk
+include eco/crc_flag/eco.mk
+include eco/crc_flag/layout.mk

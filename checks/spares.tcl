@@ -128,7 +128,29 @@ foreach inst $spares {
 }
 puts "[llength $unused] unused spares, [llength $used] used by a later change"
 foreach inst $used {
-  puts "  used: [$inst getName]"
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isSpecial] || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    lappend pins "[[$iterm getMTerm] getName]=[plain [$net getName]]"
+  }
+  puts "  used: [$inst getName] [join $pins { }]"
+}
+
+# Give the inventory per kind
+foreach {kind master count} $plan {
+  dict set used_count $kind 0
+}
+foreach inst $used {
+  regexp {^spare_\d+_([a-z0-9]+)_} [$inst getName] -> kind
+  dict incr used_count $kind
+}
+puts "Inventory: kind, used, left"
+foreach {kind master count} $plan {
+  set left [expr {[dict get $kind_count $kind] - [dict get $used_count $kind]}]
+  puts [format "  %-6s %5d %5d" $kind [dict get $used_count $kind] $left]
 }
 
 # Check the connections of the unused spares
@@ -205,10 +227,14 @@ verdict "spares protected" [expr {[llength $unprotected] == 0}] "[llength $unpro
 # Measure the largest distance from any standard cell to each kind
 set cells_file $work/cells.txt
 set spares_file $work/spares.txt
+set unused_names [dict create]
+foreach inst $unused {
+  dict set unused_names [$inst getName] 1
+}
 set channel [open $cells_file w]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]] || [string match spare_* [$inst getName]]} {
+  if {[$master isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]] || [dict exists $unused_names [$inst getName]]} {
     continue
   }
   set box [$inst getBBox]

@@ -289,3 +289,49 @@ review's findings.
      - minor
      - A cluster is 13 spares and two ties, 15 cells. The plan gives the count on release 1.1's database (96 clusters, 1,440 cells), the planner prints it, and sign-off's goal holds ``cells_added`` to exactly 1,440.
      - sign-off's frozen check and goals on the ECO's database
+
+Findings on the CRC flag ECO
+----------------------------
+
+The plan of the CRC flag ECO of release 1.3 (its own plan document, in the
+ECO's folder) was reviewed before the sign-off run in the same way, by a
+reviewer who was given only the requirements and that plan. The reviewer
+tabulated the plan's gates over all 4,096 combinations of select, write,
+data bits, failure, reset, flag, access state and the flip limit's read
+term and found them equal to the required behaviour. Rows 39 to 43 are the
+review's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 39
+     - The plan took the flag's own loop, four gates on one leaf net, as the shortest new path for hold. ``run`` reaches the flag's D through one AOI21 from the reset synchronizer's leaf net, and ``fail_n`` through three gates from group 2's tree, and the plan gave no hold figure for either, while skew inside a group reaches 95.5 ps at SS.
+     - moderate
+     - The plan compares both with the release's paths from the same nets to ``u_regs.fail_count[0]/D`` on the flag's leaf net (95.1 ps of hold margin at SS, 32.9 ps at FF in release 1.2, one gate shorter or the same length), and names cluster 002's free buffer as the remedy for a miss.
+     - sign-off's slack check (hold in func, capture and shift at SS, TT and FF) on the ECO's database
+   * - 40
+     - The spare flop stores the complement of the flag (QN is the flag), while the synthesis of the patched RTL stores the true value, so a register-by-register comparison needs an inverted mapping for it.
+     - none
+     - No change. Sign-off's equivalence check passed on the ECO's database (6 of 6 items), so it matches a register that is stored inverted. The reviewer's alternative, which stores the true value with five gates in cluster 002 and one inverter in cluster 033, was not needed.
+     - sign-off's equivalence check on the ECO's database
+   * - 41
+     - The flop's clock pin makes ``clknet_leaf_9`` a leaf of 17 sinks, where the specification clusters at most 16 to a leaf buffer, and the plan gave no estimate of the slew or of the arrival at the leaf's 16 flops.
+     - minor
+     - The plan states the added load (0.6 fF of pin and about 1 um of wire on a BUFx12 that drives about 16 fF), that release 1.1 hangs 20 sinks on ``clknet_leaf_6`` in the same way, and that the only group 0 leaf nets with fewer sinks lie 58 and 170 um away.
+     - sign-off's clocks and electrical checks; own final check (insertion and skew of group 0)
+   * - 42
+     - The plan said that clusters 002 and 033 keep a spare of every kind but the mux2, but both have used up their aoi21 and mux2, 002 its oai21 and 033 its nand2s and nor2s. It also counted 13 of "1,440 spares", which include the 192 tie cells.
+     - minor
+     - The plan lists the kinds left in each cluster and where the nearest unused spare of a used-up kind lies, and counts 13 of the 1,248 spare gates and flops.
+     - spare check on the ECO's database (inventory per kind, distance to each kind)
+   * - 43
+     - The plan gave 2.4 um of new scan wire as the hop's selection figure, while its connection table gives 0.6 and 1.5 um for the two new scan connections.
+     - minor
+     - The plan says that 2.4 um is the sum of the distances between cell centres that the script minimizes, and that the table gives each pin's distance to the nearest pin that its net had before.
+     - the printout of ``make crc-plan``

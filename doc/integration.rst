@@ -379,6 +379,58 @@ change off with a configuration of its own whose ``[frozen]`` table keeps
 pins, pin order, outline and placement, with ``cells_added`` and
 ``cells_moved`` at 0.
 
+Release 1.3
+-----------
+
+Release 1.3 adds ``ERROR.crc_fail`` (bit 1 of index ``0x02``, see the
+interface specification) by a metal-only change on the routed database of
+release 1.2, made from its spare cells. Every cell and fill cell, the
+ports, the pins and the outline are those of release 1.2, so the block
+drops into the same slot. Take the views of release 1.3 from
+``build/flow/results/asap7/tornio_pdec/crc_flag/views/`` (``make
+crc-views``).
+
+What a driver written for release 1.2 sees:
+
+- A read of ``ERROR`` may now return bit 1 set, after any codeword that was
+  sent with its CRC failed. A driver that compares the whole register with
+  0 or 1 to test ``llr_framing`` must mask bit 0.
+- A write of all ones to ``ERROR`` clears ``crc_fail`` as well as
+  ``llr_framing``. Write 1 to bit 0 alone to clear the framing flag only.
+- ``FAIL_COUNT`` counts as before.
+
+Generate the scan patterns again from the new chain definition. Chain 0
+(group 0) has one more cell, the flag's flop ``spare_002_flop_0``, after
+position 138 (``u_regs.fail_count[0]``). It adds one inversion, so the
+inversion flag of every later cell of chain 0 is flipped and
+``scan_out[0]`` is no longer inverted (``output_inverted 0``). The spare
+list marks the 13 used spares with the net that each drives.
+
+The change is the worked example of a metal-only change on these spares.
+Its plan (``eco/crc_flag/plan.rst``) names each tapped net with the cell
+and pin that must drive it, and each spare with its gate, and its script
+(``eco/crc_flag/rewire.tcl``) follows the steps of the section Release 1.2:
+
+1. Check the driver of every tapped net, and that every planned spare is
+   still unused, so that the script stops on a database that differs from
+   the plan's.
+2. Clear the used spares' ``dont_touch``, which otherwise stops the
+   reconnection (ODB-0370).
+3. Start the incremental global route, then move each planned pin off its
+   tie net, create the new nets, put the flop into the chain between two
+   neighbours on its own leaf net, and move the pin that takes the new
+   logic.
+4. Destroy the wires of every changed net, the tie nets included, end the
+   incremental global route and run the detailed route to 0 violations.
+5. Write the database and let the flow's finish write the netlist, SPEF
+   and GDS, without removing or adding fill.
+
+An AOI21 with ``B`` left on the tie net serves as a NAND2, and an AO22 with
+both inputs of a pair on one net as an OR2, so the kinds of a cluster cover
+more functions than their names. Sign the change off with a ``[frozen]``
+table that keeps ``base_layers`` as well as pins, pin order and outline,
+with every ``cells_*`` figure held at 0, as ``tornio_pdec-crc_flag`` does.
+
 Known limits
 ------------
 

@@ -346,7 +346,7 @@ read as 0 and are ignored on writes.
      - ``ERROR``
      - read, write 1 to clear
      - 0
-     - 0 ``llr_framing``
+     - 0 ``llr_framing``; 1 ``crc_fail`` (release 1.3)
    * - ``0x03``
      - ``CW_COUNT``
      - read
@@ -397,6 +397,17 @@ as in release 1.0. With the limit at 0 the decoder is a plain SC decoder,
 and at N = 1,024 codewords whose attempts all fail leave at most every
 (``FLIP_LIMIT`` + 1) x 2,400 cycles.
 
+``ERROR.crc_fail`` was added in release 1.3 by a metal-only ECO on the
+routed database of release 1.2. It is set in every cycle in which
+``FAIL_COUNT`` counts, that is when the last output beat of a codeword with
+the CRC flag clear is taken, and it stays set until a write to ``ERROR``
+with bit 1 at 1 clears it. A failure and such a write in the same cycle
+leave the flag set, so no failure is lost. A driver learns from one read
+whether any codeword has failed since its last clear, which the wrapping
+``FAIL_COUNT`` gives only by comparing two reads. Bit 0 behaves as before,
+and a write with bit 1 at 0 leaves bit 1 as it is. In release 1.2 and
+earlier, bit 1 reads 0.
+
 A mask word holds the frozen flags of bits 64t to 64t + 63 of its profile,
 bit k for bit 64t + k, where 1 means frozen. To write one, write
 ``MASK_INDEX``, then ``MASK_LO``, then ``MASK_HI``: the write of ``MASK_HI``
@@ -432,6 +443,10 @@ Conflicts
      - the arriving bytes are lost (the master breaks the one-access rule)
    * - counters incremented and read in the same cycle
      - the read returns the value before the increment
+   * - a codeword failure in the same cycle as a write to ``ERROR`` with bit 1 at 1 (release 1.3)
+     - ``ERROR.crc_fail`` stays set
+   * - a codeword failure in the same cycle as a read of ``ERROR`` (release 1.3)
+     - the read returns bit 1 as it was before the failure
    * - a write of ``FLIP_LIMIT`` answered ``OK`` before a codeword's last input beat is taken (release 1.1)
      - the codeword uses the new limit
    * - a write of ``FLIP_LIMIT`` still open, or answered, between a codeword's last input beat and its first output beat (release 1.1)

@@ -11,7 +11,7 @@ with about 50,000 standard cells and 12 SRAM macros, and full scan with four
 staggered shift-clock groups.
 
 The ports, the LLR and output streams, the register ring and the register map
-are specified in the interface document (doc/interface.rst). This document
+are specified in the interface document (Tornio-PDEC interface). This document
 gives the decoding algorithm in its fixed-point form, the micro-architecture,
 clocking, resets and the floorplan. The SC update rules and partial-sum
 recursion are those of "A Low-Complexity Improved Successive Cancellation
@@ -150,7 +150,9 @@ attempt can ever reach it, so the second list loses nothing.
 Decoding ends at the first attempt whose CRC passes, after nine attempts, or
 when no untried entry is left. The output then carries the bits of the passing
 attempt, or those of the first attempt with the CRC flag clear, and the number
-of attempts made (1 to 9).
+of attempts made (1 to 9). A codeword sent with the CRC flag clear is
+counted in ``FAIL_COUNT`` and, from release 1.3, sets the sticky flag
+``ERROR.crc_fail`` (Tornio-PDEC interface, section Registers).
 
 Every attempt equals an SC decode from scratch with its flip set. The decoder
 gets there without decoding from scratch: an attempt whose smallest flip
