@@ -435,9 +435,8 @@ Known limits
 ------------
 
 - The block is not signed off: sign-off's mutant bar is open (24 of 30
-  mutants caught, 26 needed), in release 1.0 (commit eafa59c, verdict
-  ``SIGNOFF OPEN``) and in release 1.1 (commit fadd9a0, verdict
-  ``SIGNOFF OPEN``; see the README).
+  mutants caught, 26 needed) in every release, and each release's verdict
+  is ``SIGNOFF OPEN`` (see the README).
 - Setup at SS has 5.8 ps of margin inside the block and hold at FF 9.5 ps
   in release 1.0 (13.3 ps and 10.1 ps in release 1.1);
   the models carry no derates (see above). Time hold inside the block again

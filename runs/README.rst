@@ -506,6 +506,19 @@ reaches the clock tree and routing.
      - 58,828 (standard, 1,440 spares)
      - 7,794.7
      - `eco_spares.rst`
+   * - CRC flag ECO on the final database of release 1.2 from the run at 715aee9 (release 1.3, 12 threads, stage by stage)
+     - rewiring of 13 spares, incremental route, finish, sign-off of the ECO
+     - 32
+     - +13.0
+     - 0
+     - +13.0
+     - +188.0
+     - +10.1 FF (func)
+     - 0
+     - 0
+     - 58,828 (standard, 13 spares used)
+     - 7,794.7
+     - `eco_crc_flag.rst`
 
 Figures of the bench come from ``signoff run --only bench``; the latest are in
 the README's table.
@@ -513,14 +526,15 @@ the README's table.
 Releases
 --------
 
-The design has two named releases, and neither is signed off. Release 1.0
-is commit eafa59c and release 1.1 is commit fadd9a0. Each has its verdict,
-its open items and its hand-off in its own record: release 1.0 in
+The design has four named releases, and none is signed off. Release 1.0
+is commit eafa59c, release 1.1 is commit fadd9a0, release 1.2 is commit
+715aee9 and release 1.3 is commit RELEASE13. Each has its verdict, its open
+items and its hand-off in its own record: release 1.0 in
 ``signoff_d91177d.rst`` (section Release 1.0), release 1.1 in
-``eco_flip_limit.rst`` and ``signoff_fadd9a0.rst`` (section Release 1.1).
-Release 1.2, the spare cell ECO, has been run stage by stage
-(``eco_spares.rst``) and is named once a whole ``make signoff`` builds it
-with the two others. The README compares their figures target by target.
+``eco_flip_limit.rst`` and ``signoff_fadd9a0.rst`` (section Release 1.1),
+release 1.2 in ``eco_spares.rst`` and ``signoff_715aee9.rst``, and release
+1.3, so far run stage by stage only, in ``eco_crc_flag.rst``. The README
+compares their figures target by target.
 
 Whole runs
 ----------

@@ -208,3 +208,13 @@ so sign-off draws the same mutants there and the same nine survive (24 of
 The spare cells are added to the layout only and are not in the RTL, so no
 mutant can fall in them. The row ``tornio_pdec-spares:mutants:all`` stands
 in ``signoff/pending`` for it.
+
+Release 1.3, the CRC flag ECO, patches ``pdec_regs`` of release 1.1's RTL
+and adds a run to the bench. Sign-off drew the same mutants and the same
+nine survive (24 of 30, control 17 of 20, in the ECO's stage-by-stage run,
+``eco_crc_flag.rst``); none of the draw falls in the flag's logic. The
+flag is exercised by the bench's ``crc_fail`` run and by three hand-made
+faults (not sticky, clear ignored, clear winning over a failure), which
+sign-off's faults check plants in a copy of the project and which each
+fail the bench. The row ``tornio_pdec-crc_flag:mutants:all`` stands in
+``signoff/pending`` for it.

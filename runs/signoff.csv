@@ -16,6 +16,25 @@ tornio_pdec,setup_slack_ns,0.005805
 tornio_pdec,synth_cells,51795
 tornio_pdec,timed_endpoints,37989
 tornio_pdec,wire_length_um,417970
+tornio_pdec-crc_flag,bench_first_pass_cycles,1829
+tornio_pdec-crc_flag,bench_flip_budget_cycles,12481
+tornio_pdec-crc_flag,bench_flip_limit_0_cycles,1829
+tornio_pdec-crc_flag,bench_flip_limit_2_cycles,4540
+tornio_pdec-crc_flag,bench_shift_end_ns,67491
+tornio_pdec-crc_flag,bench_shift_start_ns,44993
+tornio_pdec-crc_flag,cell_area_um2,7794.7
+tornio_pdec-crc_flag,core_area_um2,31847.6
+tornio_pdec-crc_flag,die_area_um2,34065.6
+tornio_pdec-crc_flag,excepted_endpoints,8426
+tornio_pdec-crc_flag,exceptions,19
+tornio_pdec-crc_flag,hold_slack_ns,0.010112
+tornio_pdec-crc_flag,max_delays_ns,1
+tornio_pdec-crc_flag,period_ns,1
+tornio_pdec-crc_flag,power_mw,30.1331
+tornio_pdec-crc_flag,setup_slack_ns,0.012956
+tornio_pdec-crc_flag,synth_cells,51301
+tornio_pdec-crc_flag,timed_endpoints,38034
+tornio_pdec-crc_flag,wire_length_um,419512
 tornio_pdec-flip_limit,bench_first_pass_cycles,1829
 tornio_pdec-flip_limit,bench_flip_budget_cycles,12481
 tornio_pdec-flip_limit,bench_flip_limit_0_cycles,1829
