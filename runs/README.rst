@@ -528,7 +528,7 @@ Releases
 
 The design has four named releases, and none is signed off. Release 1.0
 is commit eafa59c, release 1.1 is commit fadd9a0, release 1.2 is commit
-715aee9 and release 1.3 is commit RELEASE13. Each has its verdict, its open
+715aee9 and release 1.3 is commit b867960. Each has its verdict, its open
 items and its hand-off in its own record: release 1.0 in
 ``signoff_d91177d.rst`` (section Release 1.0), release 1.1 in
 ``eco_flip_limit.rst`` and ``signoff_fadd9a0.rst`` (section Release 1.1),

@@ -32,6 +32,10 @@ ended with 0 violations, and the whole stage with the flow's finish took
    Routed 30 nets, 0 violations
 
 The final database has MD5 ``679f55e486778ad3facd29dc702832d1``.
+``runs/crc_flag.png`` (``make crc-picture``) shows the register unit's
+corner from 176 to 196 um in x and 116 to 144 um in y, with clusters 002
+(below) and 033 (above) and the new nets highlighted, over the cells and
+the reserved M7 strips.
 
 Sign-off
 --------

@@ -23,7 +23,7 @@ in metal alone. One uninterrupted `make signoff` at 715aee9 built those
 three releases in 4 h 30 min, with the databases of releases 1.0 and 1.1
 equal to the run at fadd9a0 byte for byte
 ([runs/signoff_715aee9.rst](runs/signoff_715aee9.rst)). Release 1.3 is
-commit RELEASE13 and adds the sticky flag `ERROR.crc_fail` by a metal-only
+commit b867960 and adds the sticky flag `ERROR.crc_fail` by a metal-only
 change on the routed database of release 1.2, built from 13 of its spares.
 It was built and signed off stage by stage; a whole `make signoff` with
 release 1.3 has not been run yet.
@@ -78,7 +78,7 @@ Every run and the release history are in [runs/README.rst](runs/README.rst).
 | 1.0 | eafa59c | `SIGNOFF OPEN`, 27 passed, not signed off | first release, the flow of the run of record at d91177d (repeated at eafa59c and fadd9a0) | [signoff_d91177d.rst](runs/signoff_d91177d.rst), [signoff_eafa59c.rst](runs/signoff_eafa59c.rst) |
 | 1.1 | fadd9a0 | `SIGNOFF OPEN`, 28 passed, not signed off | register `FLIP_LIMIT` (index `0x06`, reset value 8) bounds the flip attempts, made as an ECO on the routed database of release 1.0 | [eco_flip_limit.rst](runs/eco_flip_limit.rst), [signoff_fadd9a0.rst](runs/signoff_fadd9a0.rst) |
 | 1.2 | 715aee9 | `SIGNOFF OPEN`, 28 passed, not signed off | 1,440 spare cells in 96 clusters (2.33% of the logic area, every cell within 15.8 um of each kind), placed, tied and routed on the database of release 1.1 with no cell moved, function unchanged | [eco_spares.rst](runs/eco_spares.rst), [signoff_715aee9.rst](runs/signoff_715aee9.rst) |
-| 1.3 | RELEASE13 | `SIGNOFF OPEN`, 29 passed, not signed off | `ERROR.crc_fail` (bit 1 of index `0x02`), set by a failed codeword and cleared by writing 1, from 12 spare gates and one spare flop, wires and vias only, on the database of release 1.2 | [eco_crc_flag.rst](runs/eco_crc_flag.rst) |
+| 1.3 | b867960 | `SIGNOFF OPEN`, 29 passed, not signed off | `ERROR.crc_fail` (bit 1 of index `0x02`), set by a failed codeword and cleared by writing 1, from 12 spare gates and one spare flop, wires and vias only, on the database of release 1.2 | [eco_crc_flag.rst](runs/eco_crc_flag.rst) |
 
 `signoff run --release` was not run for any release, because its bars
 allow nothing open. The release 1.2 column comes from the ECO run stage by
