@@ -236,10 +236,49 @@ The oai21 and mux2 now reach 17.87 and 17.79 um near the register unit,
 within the 18 um limit, so a further change there should take those kinds
 from clusters 081 or 058 and allow for the distance.
 
+Second build at 52b280a
+-----------------------
+
+To try the new part of ``make signoff`` before a whole run, a fresh clone
+at 52b280a, with an empty build folder holding only the final databases of
+releases 1.0 and 1.1 from the run at 715aee9 and release 1.1's patched
+copy, ran release 1.2's build and then the recipe's last step as the
+Makefile writes it (release 1.2's sign-off in the background beside
+release 1.3's build, then release 1.3's sign-off), at 12 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - time
+     - result
+   * - release 1.2 build, with a CI run beside it
+     - 35 min (17:39 to 18:14)
+     - final database MD5 ``b57d84fdded0e890b8e4561abed3010e``, equal to the run at 715aee9
+   * - release 1.3 build (synthesis of the copy, rewiring, finish, views)
+     - 32 min (18:14 to 18:46)
+     - final database MD5 ``679f55e486778ad3facd29dc702832d1``, equal to the stage-by-stage run
+   * - release 1.3 sign-off
+     - 27 min for the main configuration, 15 for the shift workload, then the views read-back and the own checks
+     - ``SIGNOFF OPEN``, 29 passed, only mutants open; views 77 of 77
+
+Release 1.2's sign-off did not run in it. Its first step, the check of
+release 1.1's copy (``make eco-src``), and the same step called by release
+1.3's build wrote one temporary file of input sums at the same moment, and
+one of them removed it under the other (``rm: cannot remove
+'build/eco/flip_limit/inputs.sha256.new'``), so release 1.2's part stopped
+at once and release 1.3's went on alone. Each caller of the two copy
+checks now writes a temporary file of its own. Five rounds of three such
+checks started together then ran without an error. Because release 1.2's
+sign-off was missing, the 32 min of release 1.3's build were not measured
+beside it, and the time of the last step with both is still an estimate.
+
 What was not run
 ----------------
 
 A whole ``make signoff`` from a clean checkout with release 1.3 has not
-been run, so its time with four releases and the byte-equality of the
-earlier databases in it are still to be shown. ``signoff run --release``
-was not run, because the mutant row is open.
+been run. From the run at 715aee9 (3 h 26 min to the end of release 1.2's
+build, release 1.2's sign-off 64 min) and the parts above, it should take
+about 5 h 20 min, within the 5 h 30 min wanted, but neither that time nor
+the byte-equality of releases 1.0 and 1.1 in it is shown yet.
+``signoff run --release`` was not run, because the mutant row is open.

@@ -14,8 +14,8 @@ CRC_SUM      := $(CRC_BUILD)/inputs.sha256
 # included
 crc-src: eco-src
 	@mkdir -p $(CRC_BUILD)
-	@sha256sum $(CRC_PATCHES) $(CRC_DIR)/design.py $(ECO_SUM) > $(CRC_SUM).new
-	@if cmp -s $(CRC_SUM).new $(CRC_SUM); then rm $(CRC_SUM).new; else mv $(CRC_SUM).new $(CRC_SUM); fi
+	@sha256sum $(CRC_PATCHES) $(CRC_DIR)/design.py $(ECO_SUM) > $(CRC_SUM).new.$$$$; \
+	  if cmp -s $(CRC_SUM).new.$$$$ $(CRC_SUM); then rm $(CRC_SUM).new.$$$$; else mv $(CRC_SUM).new.$$$$ $(CRC_SUM); fi
 	@$(MAKE) --no-print-directory $(CRC_DESIGN)
 
 # Copy release 1.1's patched sources, apply the patches and point a design

@@ -13,11 +13,12 @@ ECO_SOURCES   = $(sort $(shell find rtl tb model tests -type f -not -name '*.pyc
 .PHONY: eco-src eco-model-test eco-cases eco-bench eco-mutants
 
 # Rebuild the copy when the content of an input changes. The sums are rewritten only then, and the
-# copy depends on the file that holds them.
+# copy depends on the file that holds them. Each caller writes its own temporary file, because
+# make signoff runs release 1.2's sign-off and release 1.3's build side by side, and both ask.
 eco-src:
 	@mkdir -p $(ECO_BUILD)
-	@sha256sum $(ECO_PATCHES) $(ECO_CASES) $(ECO_DIR)/design.py $(ECO_SOURCES) > $(ECO_SUM).new
-	@if cmp -s $(ECO_SUM).new $(ECO_SUM); then rm $(ECO_SUM).new; else mv $(ECO_SUM).new $(ECO_SUM); fi
+	@sha256sum $(ECO_PATCHES) $(ECO_CASES) $(ECO_DIR)/design.py $(ECO_SOURCES) > $(ECO_SUM).new.$$$$; \
+	  if cmp -s $(ECO_SUM).new.$$$$ $(ECO_SUM); then rm $(ECO_SUM).new.$$$$; else mv $(ECO_SUM).new.$$$$ $(ECO_SUM); fi
 	@$(MAKE) --no-print-directory $(ECO_DESIGN)
 
 # Copy the release, apply the patches and point a design file into the copy
