@@ -519,6 +519,19 @@ reaches the clock tree and routing.
      - 58,828 (standard, 13 spares used)
      - 7,794.7
      - `eco_crc_flag.rst`
+   * - whole run at 16e8fad: releases 1.0, 1.1, 1.2 and 1.3, 12 threads
+     - sign-off of all four
+     - 32
+     - +5.8 (1.0), +13.3 (1.1), +13.0 (1.2, 1.3)
+     - 0
+     - +5.8 (1.0), +13.3 (1.1), +13.0 (1.2, 1.3)
+     - +188.4 (1.0), +188.7 (1.1), +188.0 (1.2, 1.3)
+     - +9.5 FF (1.0), +10.1 FF (1.1, 1.2, 1.3)
+     - 0
+     - 0
+     - 57,329 (1.0), 57,388 (1.1), 58,828 (1.2, 1.3)
+     - 7,608.6 (1.0), 7,616.9 (1.1), 7,794.7 (1.2, 1.3)
+     - `signoff_16e8fad.rst`
 
 Figures of the bench come from ``signoff run --only bench``; the latest are in
 the README's table.
@@ -533,7 +546,7 @@ items and its hand-off in its own record: release 1.0 in
 ``signoff_d91177d.rst`` (section Release 1.0), release 1.1 in
 ``eco_flip_limit.rst`` and ``signoff_fadd9a0.rst`` (section Release 1.1),
 release 1.2 in ``eco_spares.rst`` and ``signoff_715aee9.rst``, and release
-1.3, so far run stage by stage only, in ``eco_crc_flag.rst``. The README
+1.3 in ``eco_crc_flag.rst`` and ``signoff_16e8fad.rst``. The README
 compares their figures target by target.
 
 Whole runs
@@ -573,7 +586,10 @@ Run times and thread count
 The run of record, which predates the ECO, took 2 h 46 min at the default of
 12 threads on a 15-core machine, with another whole run and CI beside it for
 part of that time. The whole run at fadd9a0, release and ECO, took 4 h
-10 min on a machine set up again with the same core count.
+10 min on a machine set up again with the same core count. The whole run
+at 715aee9, releases 1.0 to 1.2, took 4 h 30 min, and the whole run at
+16e8fad, releases 1.0 to 1.3, took 5 h 56 min with nothing beside it
+(``signoff_16e8fad.rst``, with each part's time).
 
 OpenROAD's results repeat exactly only at the same thread count, so a run
 that is compared with the run of record must keep the default (``make

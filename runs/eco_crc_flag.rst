@@ -13,8 +13,10 @@ and the own checks), 80 min in all beside a CI run. The first sign-off run
 ended ``SIGNOFF FAIL`` with the mutants as its only failure, because their
 pending row was written while that run was under way. A second run of
 ``signoff/tornio_pdec_crc_flag.toml --record`` (32 min), with the row in
-place from its start, gave the verdict below and the same figures. A whole
-``make signoff`` with release 1.3 has not been run.
+place from its start, gave the verdict below and the same figures. The
+whole ``make signoff`` at 16e8fad (``signoff_16e8fad.rst``) built the same
+final database, byte for byte, and its main sign-off report
+repeated every figure but the RTL simulation time.
 
 Rewiring
 --------
@@ -276,9 +278,8 @@ beside it, and the time of the last step with both is still an estimate.
 What was not run
 ----------------
 
-A whole ``make signoff`` from a clean checkout with release 1.3 has not
-been run. From the run at 715aee9 (3 h 26 min to the end of release 1.2's
-build, release 1.2's sign-off 64 min) and the parts above, it should take
-about 5 h 20 min, within the 5 h 30 min wanted, but neither that time nor
-the byte-equality of releases 1.0 and 1.1 in it is shown yet.
+The whole ``make signoff`` from a clean checkout with release 1.3 ran at
+16e8fad in 5 h 56 min (``signoff_16e8fad.rst``). That is 26 min more than
+the 5 h 30 min wanted; the parts' times and where the time went are in that
+record.
 ``signoff run --release`` was not run, because the mutant row is open.

@@ -19,14 +19,12 @@ in the run of record at d91177d. Release 1.1 is commit fadd9a0 and adds the
 register `FLIP_LIMIT` by an ECO on the routed database of release 1.0.
 Release 1.2 is commit 715aee9 and adds 96 clusters of spare cells by an
 ECO on the routed database of release 1.1, so that a later fix can be made
-in metal alone. One uninterrupted `make signoff` at 715aee9 built those
-three releases in 4 h 30 min, with the databases of releases 1.0 and 1.1
-equal to the run at fadd9a0 byte for byte
-([runs/signoff_715aee9.rst](runs/signoff_715aee9.rst)). Release 1.3 is
-commit b867960 and adds the sticky flag `ERROR.crc_fail` by a metal-only
-change on the routed database of release 1.2, built from 13 of its spares.
-It was built and signed off stage by stage; a whole `make signoff` with
-release 1.3 has not been run yet.
+in metal alone. Release 1.3 is commit b867960 and adds the sticky flag
+`ERROR.crc_fail` by a metal-only change on the routed database of release
+1.2, built from 13 of its spares. One uninterrupted `make signoff` at
+16e8fad built and signed off all four releases in 5 h 56 min, with each
+final database equal byte for byte to its earlier run
+([runs/signoff_16e8fad.rst](runs/signoff_16e8fad.rst)).
 
 ## Targets and measured figures
 
@@ -35,7 +33,7 @@ checkout (P = 32), which runs sign-off, the shift workload's power and IR,
 the views read-back and the own checks. "Passed" marks a check that passed
 in that run without a recorded figure.
 
-| target | specification | release 1.0 (run of record, d91177d) | release 1.1 (whole run at fadd9a0) | release 1.2 (spare ECO, stage by stage on the 1.1 database) | release 1.3 (CRC flag ECO, stage by stage on the 1.2 database) | check |
+| target | specification | release 1.0 (run of record, d91177d) | release 1.1 (whole run at fadd9a0) | release 1.2 (spare ECO, stage by stage on the 1.1 database) | release 1.3 (CRC flag ECO, stage by stage on the 1.2 database; the same database in the whole run at 16e8fad) | check |
 |---|---|---|---|---|---|---|
 | setup, func and capture | met at SS, TT and FF with 5% OCV and 30 ps | +5.8 ps at SS, +144.6 at TT, +197.9 at FF | +13.3 ps at SS, +144.3 at TT, +198.1 at FF | +13.0 ps at SS, +144.6 at TT, +197.9 at FF | +13.0 ps at SS, +144.6 at TT, +197.6 at FF | sign-off |
 | hold, func and capture | met at SS, TT and FF | +16.4 ps at SS, +15.3 at TT, +9.5 at FF | +16.1 ps at SS, +15.0 at TT, +10.1 at FF | +16.0 ps at SS, +14.9 at TT, +10.1 at FF | +16.0 ps at SS, +14.9 at TT, +10.1 at FF | sign-off |
@@ -78,13 +76,16 @@ Every run and the release history are in [runs/README.rst](runs/README.rst).
 | 1.0 | eafa59c | `SIGNOFF OPEN`, 27 passed, not signed off | first release, the flow of the run of record at d91177d (repeated at eafa59c and fadd9a0) | [signoff_d91177d.rst](runs/signoff_d91177d.rst), [signoff_eafa59c.rst](runs/signoff_eafa59c.rst) |
 | 1.1 | fadd9a0 | `SIGNOFF OPEN`, 28 passed, not signed off | register `FLIP_LIMIT` (index `0x06`, reset value 8) bounds the flip attempts, made as an ECO on the routed database of release 1.0 | [eco_flip_limit.rst](runs/eco_flip_limit.rst), [signoff_fadd9a0.rst](runs/signoff_fadd9a0.rst) |
 | 1.2 | 715aee9 | `SIGNOFF OPEN`, 28 passed, not signed off | 1,440 spare cells in 96 clusters (2.33% of the logic area, every cell within 15.8 um of each kind), placed, tied and routed on the database of release 1.1 with no cell moved, function unchanged | [eco_spares.rst](runs/eco_spares.rst), [signoff_715aee9.rst](runs/signoff_715aee9.rst) |
-| 1.3 | b867960 | `SIGNOFF OPEN`, 29 passed, not signed off | `ERROR.crc_fail` (bit 1 of index `0x02`), set by a failed codeword and cleared by writing 1, from 12 spare gates and one spare flop, wires and vias only, on the database of release 1.2 | [eco_crc_flag.rst](runs/eco_crc_flag.rst) |
+| 1.3 | b867960 | `SIGNOFF OPEN`, 29 passed, not signed off | `ERROR.crc_fail` (bit 1 of index `0x02`), set by a failed codeword and cleared by writing 1, from 12 spare gates and one spare flop, wires and vias only, on the database of release 1.2 | [eco_crc_flag.rst](runs/eco_crc_flag.rst), [signoff_16e8fad.rst](runs/signoff_16e8fad.rst) |
 
 `signoff run --release` was not run for any release, because its bars
 allow nothing open. The release 1.2 column comes from the ECO run stage by
-stage on release 1.1's final database; the whole run at 715aee9 built the
-same database (MD5 b57d84fdded0e890b8e4561abed3010e). The release 1.3
-column comes from its stage-by-stage run on that database.
+stage on release 1.1's final database; the whole runs at 715aee9 and
+16e8fad built the same database (MD5 b57d84fdded0e890b8e4561abed3010e).
+The release 1.3 column comes from its stage-by-stage run on that database;
+the whole run at 16e8fad built the same release 1.3 database (MD5
+679f55e486778ad3facd29dc702832d1), and its sign-off report repeated every
+figure but a simulation time.
 
 ## Open items and known weaknesses
 
@@ -103,10 +104,12 @@ Open, one row each in `signoff/pending`:
   falls in the flag, whose logic the bench's `crc_fail` run and three
   hand-made faults exercise (sign-off's faults check, 3 of 3 caught).
 
-Release 1.3 has not yet been through a whole `make signoff` from a clean
-checkout, so the time of that run with four releases (at most 5 h 30 min
-is wanted) and the byte-equality of the earlier databases in it are still
-to be shown.
+The whole run at 16e8fad with four releases took 5 h 56 min, more than
+the 5 h 30 min wanted. `make signoff` waits for each release's sign-off
+before the next step, so release 1.3's build started 21 min after it
+could have; that change to the Makefile has not been made or run
+([runs/signoff_16e8fad.rst](runs/signoff_16e8fad.rst), section Parts and
+their times).
 
 Known weaknesses, not limits of the specification (full text in
 [runs/README.rst](runs/README.rst)):
@@ -182,7 +185,8 @@ stages and their targets are described in
 OpenROAD's results repeat exactly only at the same thread count, so you
 must keep the default when you compare a run with the run of record
 (`make signoff THREADS=12`). The run of record took 2 h 46 min, and the
-whole run at 715aee9, releases 1.0 to 1.2, took 4 h 30 min.
+whole run at 715aee9, releases 1.0 to 1.2, took 4 h 30 min, and the whole
+run at 16e8fad, releases 1.0 to 1.3, took 5 h 56 min.
 
 | target | result |
 |---|---|
@@ -206,4 +210,6 @@ the worst instances of both workloads, for the run of record
 ([signoff_d91177d.txt](runs/excerpts/signoff_d91177d.txt)), the run at
 fadd9a0 ([signoff_fadd9a0.txt](runs/excerpts/signoff_fadd9a0.txt)) and the
 run at 715aee9 with each release's part and final database MD5
-([signoff_715aee9.txt](runs/excerpts/signoff_715aee9.txt)).
+([signoff_715aee9.txt](runs/excerpts/signoff_715aee9.txt)) and the run at
+16e8fad with all four releases
+([signoff_16e8fad.txt](runs/excerpts/signoff_16e8fad.txt)).
