@@ -37,7 +37,7 @@ add. Sign-off takes ideal supplies at the block's 12 bump feed points, so the
 figures below are the block's own share; the chip's grid, bumps and package
 above those points must stay within the rest. Static drop scales with the
 current, so the block's share at 1.25 times the power is 1.25 times the
-figure at the workload power. Run at 134d706:
+figure at the workload power. Run at 29cddd7:
 
 .. list-table::
    :header-rows: 1
@@ -134,7 +134,7 @@ Scan
 The block has sixteen scan chains, ``scan_in[c]`` to ``scan_out[c]``, four in
 each of the four shift-clock groups. The block's own delay line, 17 SLVT
 HB4xp67 cells a step, and a few delay cells at each group mux's test input
-stagger the groups. In the run at 134d706 the latest flop of one group and
+stagger the groups. In the run at 29cddd7 the latest flop of one group and
 the earliest of the next were 667.7 to 784.5 ps apart at the slow corner
 and 422.0 to 476.5 ps apart at the fast one (own final check). With the
 derates applied the smallest is 272.1 ps, groups 2 to 3 at the fast corner.
@@ -153,7 +153,7 @@ cell its position from ``scan_in``, whether it holds the complement of the bit
 shifted in (the scan flop has only QN), its master and its instance. A chain
 whose length is odd delivers its data inverted at ``scan_out``. Each chain
 starts and ends near the scan ports on the south edge, and no chain starts
-or ends on a functional port register. In the run at 134d706 the 109 flops
+or ends on a functional port register. In the run at 29cddd7 the 109 flops
 on the ring clock lie together in chain 0, at positions 245 to 353.
 
 Views
@@ -221,7 +221,7 @@ A model gives each output one clock-to-output arc, from its latest path, so
 a top that reads only the model takes the latest path for hold as well. The
 hold view lowers each of these tables by the spread between the latest and
 the earliest path of its port, measured as the model was. In the run at
-134d706 that is up to 29.3 ps at SS in func and 223.5 ps at SS in shift,
+29cddd7 that is up to 29.3 ps at SS in func and 223.5 ps at SS in shift,
 where the delay line stretches the spread of group 3. Read the model
 with ``read_liberty -max`` and the hold view with ``read_liberty -min``.
 Outputs that the mode cuts keep the latest path in both.
@@ -240,7 +240,7 @@ the worst slack of every port. The whole check takes about 10 minutes, most
 of it in flat timing, and ``checks/views_selftest.sh`` shows each read-back
 failing on a damaged copy of the views.
 
-.. list-table:: Largest difference, model against flat timing, in the run at 134d706
+.. list-table:: Largest difference, model against flat timing, in the run at 29cddd7
    :header-rows: 1
 
    * - view
@@ -269,8 +269,8 @@ failing on a damaged copy of the views.
      - -6.9 ps
      - +7.5 ps
 
-The views described here are those of the run at 134d706, a ``make
-signoff`` from the spare-stage database of the clean run at 618fdd9.
+The views described here are those of release 1.4, built by one ``make
+signoff`` from a clean checkout at 29cddd7.
 
 A positive difference means that the model shows more slack than flat
 timing. A model fails the check when any port differs by more than 18 ps.
@@ -389,7 +389,7 @@ plan, the outline, the macros and the M7 reservation are those of release
   register in func, and every port register is held to its port budget and
   to the 50 ps port skew.
 - Six clock buffers of group 2 are SLVT, which brings the output registers
-  within the 50 ps port skew. In the run at 134d706 the latest port
+  within the 50 ps port skew. In the run at 29cddd7 the latest port
   register, ``u_core.u_output.dec_data[38]``, is clocked 43.6 ps after the
   mean at SS.
 - The 97 spare clusters are free (see Spare cells), and the list of release
@@ -398,16 +398,16 @@ plan, the outline, the macros and the M7 reservation are those of release
 Known limits
 ------------
 
-- The block is not signed off. In the run at 134d706 sign-off's mutant bar
+- The block is not signed off. In the run at 29cddd7 sign-off's mutant bar
   is open (24 of 30 mutants caught, 26 needed), and the verdict is
   ``SIGNOFF OPEN``.
-- In the run at 134d706 setup at SS has 9.2 ps of margin inside the block
+- In the run at 29cddd7 setup at SS has 9.2 ps of margin inside the block
   and hold at FF 9.7 ps, and the models carry no derates (see above). Time
   hold inside the block again when the top is timed flat.
 - The SRAM views are typical only, and sign-off derates them by 10%; paths
   through them are estimates, and so is the SRAMs' share of power and IR.
 - Sign-off's DRC deck ran on a drawn sample of the die's windows (72 of
-  357 in the run at 134d706) and leaves out the rule classes that stock
+  357 in the run at 29cddd7) and leaves out the rule classes that stock
   blocks break too.
 - ``rst_n`` in func and capture and ``scan_in`` in func are bounds without
   clock latency, met inside the block and not checkable through a model.

@@ -608,7 +608,7 @@ a group grows with its index.
 As built in the run of record at commit d91177d: the 51 cells of the line,
 three delay cells ahead of the ring mux, and none, two and five ahead of
 the test inputs of groups 1, 2 and 3, so the shift path runs through 17, 36
-and 56 cells to the group 1 to 3 muxes. In release 1.4 (run at 134d706) the
+and 56 cells to the group 1 to 3 muxes. In release 1.4 (run at 29cddd7) the
 spacing from the latest flop of one group to the earliest of the next came
 out at 784.5, 701.8 and 667.7 ps at SS, 582.8, 529.4 and 508.9 ps at TT and
 476.5, 436.9 and 422.0 ps at FF. In func at SS the groups' insertion

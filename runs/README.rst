@@ -549,19 +549,25 @@ release 1.2 in ``eco_spares.rst`` and ``signoff_715aee9.rst``, and release
 1.3 in ``eco_crc_flag.rst`` and ``signoff_16e8fad.rst``. Release 1.4, the
 shipping one, is the function of release 1.3 laid out afresh from one RTL,
 with IR at the plan's 12 bumps, no functional port register at a chain end
-and a port clock stage (``signoff_618fdd9.rst``). The ECO scripts of
+and a port clock stage (``signoff_618fdd9.rst``, run of record
+``signoff_29cddd7.rst``). The ECO scripts of
 releases 1.1 to 1.3 run at 16e8fad and not on main.
 
 Whole runs
 ----------
 
-The run of release 1.4 is one uninterrupted ``make signoff`` from a clean
-checkout at 618fdd9, which failed sign-off's port skew check (56.4 ps at SS
-against 50) and exited with make's status 2, and a ``make signoff`` at
-134d706 from that run's spare-stage database with the port clock stage
-added. The second gives ``SIGNOFF OPEN`` with 28 checks passed and only
-the mutant bar open (``signoff_618fdd9.rst``). A whole run from a clean
-checkout at the final flow has not been made.
+The run of record of release 1.4 is one uninterrupted ``make signoff``
+from a clean checkout at 29cddd7 (``signoff_29cddd7.rst``). Its verdict is
+``SIGNOFF OPEN`` with 27 checks passed, the lock not applicable in a clean
+clone, and only the mutant bar open; every own check passed and the target
+exited with status 0. Two earlier runs led to it (``signoff_618fdd9.rst``):
+
+- The whole run at 618fdd9, without the port clock stage, failed sign-off's
+  port skew check (56.4 ps at SS against 50) and exited with make's status
+  2.
+- The run at 134d706 from that run's spare-stage database, with the port
+  clock stage, gave ``SIGNOFF OPEN`` with 28 checks passed and the final
+  database that the run of record repeated byte for byte.
 
 The run of record of release 1.0 is one uninterrupted ``make signoff``
 from a clean checkout at commit d91177d (``signoff_d91177d.rst``). Its
@@ -585,16 +591,19 @@ The whole runs at 715aee9 and 16e8fad built releases 1.0 to 1.2 and 1.0 to
 Run times and thread count
 --------------------------
 
-The whole run at 618fdd9 took 2 h 53 min at the default of 12 threads on a
-15-core machine, with a second flow run beside it for part of that time.
+The whole run at 29cddd7 took 2 h 51 min at the default of 12 threads on a
+15-core machine with nothing beside it, and the one at 618fdd9 2 h 53 min
+with a second flow run beside it for part of that time.
 The run of record of release 1.0 took 2 h 46 min, and the whole run at
 16e8fad, releases 1.0 to 1.3, 5 h 56 min with nothing beside it.
 
 OpenROAD's results repeat exactly only at the same thread count, so a run
 that is compared with a recorded one must keep the default (``make
-signoff THREADS=12``). At that count the runs at 1bf0228 and 618fdd9 gave
-the same spare-stage database, byte for byte
-(``fb7dfd417883616889c31bd7c1eb8cfa``), with other runs beside them.
+signoff THREADS=12``). At that count the runs at 1bf0228, 618fdd9 and
+29cddd7 gave the same spare-stage database, byte for byte
+(``fb7dfd417883616889c31bd7c1eb8cfa``), with or without other runs beside
+them, and the runs at 134d706 and 29cddd7 the same final database
+(``bdcd4466b6ec1f6960eb75eba3a37672``).
 
 RTL freeze
 ----------
@@ -614,7 +623,7 @@ These are weaknesses of release 1.4, not limits of the specification.
 
 - The mutant bar is missed (24 of 30 caught, 26 needed). The survivors and
   the four attempts are in ``mutants.rst``.
-- Setup at SS has 9.2 ps of margin and hold at FF 9.7 ps (run at 134d706).
+- Setup at SS has 9.2 ps of margin and hold at FF 9.7 ps (run at 29cddd7).
   The worst setup paths run from one sequencer control register through an
   86-load net across a slice of the PE array. The ECO stage's repair reads
   that net from placement once it has touched a load, 23 ps better than
@@ -629,6 +638,10 @@ These are weaknesses of release 1.4, not limits of the specification.
   not found.
 - The spare stage needed three of its four retries after DRT-1231 on flop
   scan pins beside new spares.
+- Port skew at SS has 6.4 ps of margin (43.6 ps against 50), met only after
+  the port clock stage's six SLVT swaps; by ``port_skew.tcl`` the latest LLR
+  input register at SS is 49.7 ps from the mean of the port registers alone
+  (``signoff_29cddd7.rst``).
 - Sign-off's DRC deck judges only the windows of its default draw, and does
   not judge the markers in 17 rules that stock blocks break too. Other draws
   were run only on the layout of releases 1.0 to 1.3 (``drc_seeds.rst``).

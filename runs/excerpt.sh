@@ -77,7 +77,10 @@ checksum() {
 verdicts() {
   local name=$1 file=$2
   awk -v name="$name" '$1 == "signoff" && $3 == name && $4 ~ /^\(/ { on = 1 }
-       on && /^(PASS|FAIL|OPEN|N\/A) / { print } on && /^SIGNOFF/ { print; exit }' "$file"
+       on && /^(PASS|FAIL|OPEN|N\/A) / { print } on && /^SIGNOFF/ { print; exit }' "$file" |
+    # The lock row's reason names the folder of the locked limits outside the
+    # checkout; the excerpt says only that none was found there.
+    sed -E 's#^(N/A +lock +)there is no [^ ]*/lock, so nothing was compared#\1no locked limits beside the checkout, so nothing was compared (reason shortened by runs/excerpt.sh)#'
 }
 
 # Figures of one sign-off report, failing on a missing one

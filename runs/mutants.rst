@@ -67,6 +67,12 @@ commit named.
        drawn in the logic that the ECO adds
      - 24 of 30
      - 17 of 20
+   * - 29cddd7 (release 1.4)
+     - none; the RTL holds the flip limit and CRC flag of releases 1.1 and
+       1.3; whole run of record (``signoff_29cddd7.rst``), same survivors
+       (1, 3, 12, 22, 24, 27)
+     - 24 of 30
+     - 17 of 20
 
 The cycle-exact check was the third attempt. It was aimed at the survivors
 that could at worst stall the decoder for a cycle, since a stall moves the

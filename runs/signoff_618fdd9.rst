@@ -302,6 +302,8 @@ What was not run
 - A whole ``make signoff`` from a clean checkout at 134d706. Its stages up
   to the spares are those of 618fdd9 (the files in ``flow/`` that they read
   did not change), and the run at 134d706 started from that run's
-  spare-stage database.
+  spare-stage database. The whole run was made later at 29cddd7, which has
+  the same RTL, flow and configurations, and repeated the final database
+  byte for byte (``signoff_29cddd7.rst``, the run of record).
 - ``signoff run --release``.
 - Sign-off's DRC draws other than the default.

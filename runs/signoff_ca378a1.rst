@@ -103,4 +103,5 @@ func FF 7.7 ps (setup at ``llr_data[19]``), shift SS 9.1 ps (setup at
 written in a session with one corner loaded, from constraints without
 ``set_driving_cell``.
 
-The layout picture ``runs/layout.png`` is of this run's final database.
+The layout picture then committed as ``runs/layout.png`` was of this run's
+final database.

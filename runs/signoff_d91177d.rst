@@ -152,9 +152,9 @@ views-check`` reads each view of release 1.0 back.
      - ``build/signoff-runs/func/ir`` (peak decode) and
        ``build/signoff-runs/shift/ir`` (shift)
 
-The layout picture ``runs/layout.png`` is of this run's final database,
-drawn by ``flow/picture.tcl`` and reduced with ImageMagick (``convert
--resize 600x -colors 256``).
+The layout picture then committed as ``runs/layout.png`` was of this run's
+final database, drawn by ``flow/picture.tcl`` and reduced with ImageMagick
+(``convert -resize 600x -colors 256``).
 
 Closed by this run
 ------------------

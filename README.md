@@ -14,24 +14,17 @@ clusters of spare cells and full scan in four staggered shift-clock groups.
 
 The design is **not signed off**. Release 1.4 is the shipping release:
 the function of release 1.3, laid out afresh from the RTL by the flow on
-main. Its sign-off gives `SIGNOFF OPEN`, and only the mutant row of
-`signoff/pending` is open (24 of 30 mutants caught, 26 needed). Every other
-check of sign-off, the views read-back and every own check pass
-([runs/signoff_618fdd9.rst](runs/signoff_618fdd9.rst)).
-
-Release 1.4 was built by one uninterrupted `make signoff` from a clean
-checkout at 618fdd9, which failed because sign-off's port skew check
-failed (56.4 ps at SS against 50): the target's recipe exited with status 1
-and make with status 2. The port clock stage added at
-299cde3 swaps six clock buffers to SLVT, and `make signoff` at 134d706 ran
-again from that run's spare-stage database. A whole run from a clean
-checkout at the final flow has not been made.
+main. One uninterrupted `make signoff` from a clean checkout at 29cddd7
+built it and ran every check, and exited with status 0. Sign-off gives
+`SIGNOFF OPEN`, and only the mutant row of `signoff/pending` is open (24 of
+30 mutants caught, 26 needed). Every other check of sign-off, the views
+read-back and every own check pass
+([runs/signoff_29cddd7.rst](runs/signoff_29cddd7.rst)).
 
 ## Targets and measured figures
 
-The figures come from the run at 134d706 from the spare-stage database of
-the clean run at 618fdd9 (P = 32), whose stages up to the spares are the
-flow on main. "Passed" marks a check that passed without a recorded figure.
+The figures come from the whole run at 29cddd7 (P = 32). "Passed" marks a
+check that passed without a recorded figure.
 
 | target | specification | release 1.4 | check |
 |---|---|---|---|
@@ -75,7 +68,7 @@ flow on main. "Passed" marks a check that passed without a recorded figure.
 | 1.1 | fadd9a0 | `SIGNOFF OPEN`, 28 passed | register `FLIP_LIMIT` (index `0x06`, reset value 8), as an ECO on the routed database of release 1.0 | [eco_flip_limit.rst](runs/eco_flip_limit.rst) |
 | 1.2 | 715aee9 | `SIGNOFF OPEN`, 28 passed | 96 clusters of spare cells, as an ECO on the routed database of release 1.1 | [eco_spares.rst](runs/eco_spares.rst) |
 | 1.3 | b867960 | `SIGNOFF OPEN`, 29 passed | `ERROR.crc_fail` (bit 1 of index `0x02`), as a metal-only change of 13 spares on the routed database of release 1.2 | [eco_crc_flag.rst](runs/eco_crc_flag.rst), [signoff_16e8fad.rst](runs/signoff_16e8fad.rst) |
-| 1.4 | 134d706 | `SIGNOFF OPEN`, 28 passed, not signed off | the function of release 1.3 from one RTL, laid out afresh with 97 spare clusters; IR on the plan's 12 bumps with a denser M8/M9 mesh; no functional port register at a chain end; port clock stage | [signoff_618fdd9.rst](runs/signoff_618fdd9.rst) |
+| 1.4 | 29cddd7 | `SIGNOFF OPEN`, 27 passed (lock not applicable in a clean clone), not signed off | the function of release 1.3 from one RTL, laid out afresh with 97 spare clusters; IR on the plan's 12 bumps with a denser M8/M9 mesh; no functional port register at a chain end; port clock stage | [signoff_618fdd9.rst](runs/signoff_618fdd9.rst), [signoff_29cddd7.rst](runs/signoff_29cddd7.rst) |
 
 Releases 1.0 to 1.3 were signed off under an IR analysis fed at 24 points,
 twice the plan's bumps, and with an LLR input register
@@ -97,16 +90,17 @@ Open, one row in `signoff/pending`:
 
 Not yet run:
 
-- One uninterrupted `make signoff` from a clean checkout at the final flow.
-  The run at 618fdd9 built everything from a clean checkout, and the run at
-  134d706 repeated only the stages from the port clock stage on, whose
-  input, the spare-stage database, is the same file (MD5 fb7dfd417883616889c31bd7c1eb8cfa).
 - `signoff run --release`, whose bars allow nothing open.
 
 Known weaknesses, not limits of the specification:
 
 - Setup at SS has 9.2 ps of margin and hold at FF 9.7 ps. A top
   level that times the block flat should check hold inside it again.
+- Port skew at SS has 6.4 ps of margin (43.6 ps against 50), met only
+  after the port clock stage's six SLVT swaps. By the own measurement
+  (`runs/port_skew.tcl`), the latest LLR input register at SS is 38.0 ps
+  from the mean of all `clk` flops and 49.7 ps from the mean of the port
+  registers alone ([runs/signoff_29cddd7.rst](runs/signoff_29cddd7.rst)).
 - The port clock stage works on a measure that agrees with sign-off only
   when the parasitics come from a SPEF read in a session of its own; an
   extraction in the same session gave clock arrivals about 170 ps earlier
@@ -175,7 +169,9 @@ their targets are described in [flow/README.rst](flow/README.rst).
 
 OpenROAD's results repeat exactly only at the same thread count, so you
 must keep the default when you compare a run with a recorded one (`make
-signoff THREADS=12`). The clean run at 618fdd9 took 2 h 53 min, with another flow run beside it for part of that time.
+signoff THREADS=12`). The whole run at 29cddd7 took 2 h 51 min with
+nothing beside it, and gave the same spare-stage and final databases, byte
+for byte, as the earlier runs of release 1.4.
 
 | target | result |
 |---|---|
@@ -187,6 +183,8 @@ The IR reports are under `build/signoff-runs/{func,shift}/ir`. The
 integration notes ([doc/integration.rst](doc/integration.rst)) explain how to
 use the views. `runs/excerpt.sh` writes short excerpts of a run, with IR
 drop per rail and the worst instances of both workloads
-([signoff_618fdd9.txt](runs/excerpts/signoff_618fdd9.txt),
-[signoff_134d706.txt](runs/excerpts/signoff_134d706.txt)). Every run is in
+([signoff_29cddd7.txt](runs/excerpts/signoff_29cddd7.txt) for the run
+of record; [signoff_618fdd9.txt](runs/excerpts/signoff_618fdd9.txt) and
+[signoff_134d706.txt](runs/excerpts/signoff_134d706.txt) for the earlier
+runs of release 1.4). Every run is in
 [runs/README.rst](runs/README.rst).
